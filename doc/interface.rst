@@ -116,9 +116,11 @@ Port               Direction  Bits   Meaning
 ``scan_out``       out        2
 =================  =========  =====  ==============================================
 
-A request enters the bank in cycle ``c + 8`` and its response leaves, from a
-register, in cycle ``c + 14``: six cycles later. Every bank has the same
-latency, so the result never depends on which bank answered.
+A request is at the ``req_*`` ports in cycle ``c + 7`` and its response at
+the ``rsp_*`` ports, from a register, in cycle ``c + 14``: seven cycles
+later. Both sides of every bank port are registers. Every bank has the same
+latency, so the result never depends on which bank answered. Between
+responses every ``rsp_*`` output is 0.
 
 ===  =====================  ==================================================
 Op   Name                   Action
@@ -134,6 +136,9 @@ Op   Name                   Action
 8    register write         write a bank register
 9    register read          read a bank register
 ===  =====================  ==================================================
+
+Operations 10 to 15 have no effect and return ``ok`` with data 0. The front
+end never issues them.
 
 Descriptor
 ----------
