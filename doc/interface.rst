@@ -77,6 +77,7 @@ Port                    Direction  Bits   Meaning
 ``slot_index``          out        40     index of slot ``s`` at bits ``10s+9:10s``
 ``slot_op``             out        4      operation of slot 0 (slots 1 to 3 are always lookups)
 ``slot_data``           out        64     configuration data of slot 0
+``meta_valid``          out        1      a descriptor's metadata is present
 ``meta_handle``         out        32     descriptor handle
 ``meta_kind``           out        2      descriptor kind
 ``meta_group``          out        10     descriptor group
@@ -425,7 +426,9 @@ Address  Name           Access  Contents
 2-15     none           RO      read 0
 =======  =============  ======  ===========================================
 
-A read of the configs counter does not count itself.
+A configuration descriptor is counted after its own access, so a read of the
+configs counter returns the count of earlier configuration descriptors. A
+write of the configs counter leaves it at 0.
 
 Top registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,11 +487,12 @@ high again from cycle ``r = f + L``.
   ``f + 2``, with the results of descriptors that arrived in cycles up to
   ``f - 14``. It is low from cycle ``f + 3`` until the first result after
   reset, so up to three results leave after ``rst_n`` falls.
-- Descriptors that arrived in cycles ``f - 13`` to ``f - 1`` give no result.
+- Descriptors that arrived in cycles ``f - 13`` to ``f + 3`` give no result.
   Each of their effects happens if its cycle (timing table above) comes before
-  the reset reaches that level, and may not happen otherwise. Software must
-  treat the state that they touch as unknown.
-- ``desc_valid`` is ignored in cycles ``f`` to ``r + 3``. The first
+  the reset reaches that level (cycle ``f + 2`` at the top and ``f + 4`` in
+  the partitions), and may not happen otherwise. Software must treat the state
+  that they touch as unknown.
+- ``desc_valid`` is ignored in cycles ``f + 4`` to ``r + 3``. The first
   descriptor accepted arrives in cycle ``r + 4`` or later, and its result
   leaves in cycle ``r + 20``.
 
