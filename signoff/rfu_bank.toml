@@ -1,0 +1,62 @@
+# Bank partition, as implemented
+include = "signoff/rfu_bank.limits.toml"
+design = "designs/rfu_bank.json"
+
+[files]
+synth = "build/rfu_bank/synth/rfu_bank.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfu_bank.shift.sdc"]
+
+# Bucket memories and member table, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains during placement"
+
+# Port budgets: the top takes 600 ps of each boundary path
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Reset and test pins, driven from the top's registers and ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Shift: the top's 2000 ps at the chip's pins and 500 ps of its own wires
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
