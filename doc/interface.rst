@@ -23,7 +23,8 @@ stalled: the unit accepts one in every cycle.
 
 The unit behaves as if the descriptors were executed one at a time, in the
 order in which they arrived, each effect at a fixed cycle after its arrival
-(table below). So a configuration write followed by a lookup in the next
+(table below). The cycle given is the one in which the effect is computed;
+it is seen from the next cycle on. So a configuration write followed by a lookup in the next
 cycle always sees the write, and two lookups of one bucket in adjacent cycles
 see each other's update, as if they were executed in order.
 
