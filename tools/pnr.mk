@@ -1,0 +1,132 @@
+# Layout of the partitions: ORFS stages run on laypnr
+
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_BUILD ?= $(PNR_ROOT)/build
+PNR_LEVELS ?= rfu_bank rfu_frontend
+PNR_THREADS ?= 4
+PNR_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_VIEWER ?= openroad
+
+# Stages in order, each with the ORFS steps that it runs
+PNR_STAGES := floorplan place cts grt route final
+pnr_steps_floorplan := do-yosys do-1_synth do-floorplan
+pnr_steps_place := do-place
+pnr_steps_cts := do-cts
+pnr_steps_grt := do-5_1_grt
+pnr_steps_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+pnr_steps_final := do-finish do-gds
+
+# Database that each stage leaves, and the stage it starts from
+pnr_result_floorplan := 2_floorplan.odb
+pnr_result_place := 3_place.odb
+pnr_result_cts := 4_cts.odb
+pnr_result_grt := 5_1_grt.odb
+pnr_result_route := 5_route.odb
+pnr_result_final := 6_final.odb
+pnr_before_place := floorplan
+pnr_before_cts := place
+pnr_before_grt := cts
+pnr_before_route := grt
+pnr_before_final := route
+
+# Hook scripts read by each stage
+pnr_hooks_floorplan := pins.tcl macros.tcl pdn.tcl scan_swap.tcl
+pnr_hooks_place := scan_stitch.tcl vt_plan.tcl place_checks.tcl
+pnr_hooks_cts := cts_repair.tcl vt_plan.tcl
+pnr_hooks_grt :=
+pnr_hooks_route :=
+pnr_hooks_final :=
+
+# Netlist from synthesis, or the scratch one until synthesis has run
+pnr_netlist = $(firstword $(wildcard $(PNR_BUILD)/$(1)/synth/$(1).v) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).v)
+pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
+pnr_work = $(PNR_BUILD)/$(1)/pnr
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
+pnr_stamp = $(call pnr_work,$(1))/stamps/$(2).sha256
+
+pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(call pnr_work,$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(call pnr_netlist,$(1)) \
+  SDC_FILE=$(call pnr_sdc,$(1)) \
+  NUM_CORES=$(PNR_THREADS)
+
+# Content of everything a stage reads, hashed: dates never trigger a rerun
+pnr_inputs = $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/tools/pnr.mk \
+  $(addprefix $(PNR_ROOT)/flow/scripts/,$(pnr_hooks_$(2))) \
+  $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/*.sdc))
+
+define pnr_stage_rule
+.PHONY: pnr-$(1)-$(2)
+pnr-$(1)-$(2): $(if $(pnr_before_$(2)),pnr-$(1)-$(pnr_before_$(2)))
+	@mkdir -p $(call pnr_work,$(1))/stamps
+	@ls $(call pnr_inputs,$(1),$(2)) > /dev/null
+	@hash=$$$$(cat $(call pnr_inputs,$(1),$(2)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(call pnr_results,$(1))/$(pnr_result_$(2)) ] && [ "$$$$hash" = "$$$$(cat $(call pnr_stamp,$(1),$(2)) 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $(call pnr_stamp,$(1),$(2)); \
+	  $(call pnr_orfs,$(1)) $(pnr_steps_$(2)) && echo $$$$hash > $(call pnr_stamp,$(1),$(2)); \
+	fi
+	@test -f $(call pnr_stamp,$(1),$(2))
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
+
+# DEF of a stage for sign-off and the picture, since only laypnr reads its .odb
+define pnr_def_rule
+$(call pnr_work,$(1))/$(2).def: pnr-$(1)-$(2)
+	@echo "read_db $(call pnr_results,$(1))/$(pnr_result_$(2))" > $(call pnr_work,$(1))/write_$(2)_def.tcl
+	@echo "write_def $$@" >> $(call pnr_work,$(1))/write_$(2)_def.tcl
+	$(PNR_EXE) -exit -no_init $(call pnr_work,$(1))/write_$(2)_def.tcl > $(call pnr_work,$(1))/write_$(2)_def.log 2>&1
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,floorplan place final,$(eval $(call pnr_def_rule,$(level),$(stage)))))
+
+define pnr_report_rule
+.PHONY: pnr-$(1)-report-$(2)
+pnr-$(1)-report-$(2): pnr-$(1)-$(2)
+	$(call pnr_orfs,$(1)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=$(basename $(pnr_result_$(2))) RUN_LOG_NAME_STEM=report_$(2) > /dev/null
+	grep -h "^tns\|^wns\|^worst slack\|corner:\|SRAM data\|^Design area\|^cells" $(call pnr_work,$(1))/logs/asap7/$(1)/base/report_$(2).log
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_report_rule,$(level),$(stage)))))
+
+define pnr_level_rules
+.PHONY: pnr-$(1)-def pnr-$(1)-check pnr-$(1)-image pnr-$(1)-views
+
+pnr-$(1)-def: $(call pnr_work,$(1))/floorplan.def $(call pnr_work,$(1))/place.def
+	cp $(call pnr_work,$(1))/place.def $(PNR_BUILD)/$(1)/placed.def
+
+pnr-$(1)-check: pnr-$(1)-def
+	$(OPENROAD_VIEWER) -exit -no_splash -python $(PNR_ROOT)/flow/check_floorplan.py \
+	  --level $(1) --config $(PNR_ROOT)/flow/$(1)/config.mk \
+	  --floorplan $(call pnr_work,$(1))/floorplan.def --placed $(call pnr_work,$(1))/place.def
+
+pnr-$(1)-image: pnr-$(1)-def
+	cd $(call pnr_work,$(1)) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=place.def IMAGE=layout_full.png \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui $(PNR_ROOT)/flow/scripts/layout_image.tcl > layout_image.log 2>&1
+	convert $(call pnr_work,$(1))/layout_full.png -resize 480x480 $(call pnr_work,$(1))/layout.png
+	test -s $(call pnr_work,$(1))/layout.png
+
+# Abstract and timing views for the top, one corner a session. The views are
+# written from a copy of the final SDC without set_driving_cell, whose library
+# is the slow one and whose delay would be counted into every arc.
+pnr-$(1)-views: pnr-$(1)-final
+	mkdir -p $(PNR_BUILD)/$(1)/views
+	cp $(call pnr_results,$(1))/6_final.odb $(call pnr_results,$(1))/6_views.odb
+	sed -e '/^set_driving_cell/{:join' -e '/\\$$$$/{N;b join' -e '}' -e 'd' -e '}' \
+	  $(call pnr_results,$(1))/6_final.sdc > $(call pnr_results,$(1))/6_views.sdc
+	! grep -q set_driving_cell $(call pnr_results,$(1))/6_views.sdc
+	if [ -f $(call pnr_results,$(1))/6_final.spef ]; then \
+	  cp $(call pnr_results,$(1))/6_final.spef $(call pnr_results,$(1))/6_views.spef; fi
+	$(call pnr_orfs,$(1)) CORNERS=slow ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/views_slow.log 2>&1
+	$(call pnr_orfs,$(1)) CORNERS=fast ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/views_fast.log 2>&1
+	cp $(call pnr_results,$(1))/$(1)_slow.lib $(call pnr_results,$(1))/$(1)_fast.lib \
+	  $(call pnr_results,$(1))/$(1).lef $(PNR_BUILD)/$(1)/views/
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
