@@ -1,0 +1,48 @@
+# Front-end partition
+export DESIGN_NAME = rfu_frontend
+export DESIGN_NICKNAME = rfu_frontend
+export PLATFORM = asap7
+export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))../scripts)
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export FRONTEND_MACROS = fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(FRONTEND_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(FRONTEND_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform's own list bars every scan flop, and its assignment comes after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# Floorplan
+# The die is as tall as the top's core (197.64 um), with a core of 724 rows.
+# Synthesis gives 6,531 um2 of cells and macros (5,618 of them macros), so 52%
+# asks for 12,560 um2 of core and a width of 64.26 um (1,190 sites).
+export DIE_AREA = 0 0 66.420 197.640
+export CORE_AREA = 1.080 1.080 65.340 196.560
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/vt_plan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+export SLVT_LIMIT_PCT = 30
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+# The hold margin is in ps, the time unit of the libraries.
+export HOLD_SLACK_MARGIN = 10

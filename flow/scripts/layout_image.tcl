@@ -1,0 +1,19 @@
+# Picture of a placed or routed partition, from its DEF
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/$macro.lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Offscreen, the picture needs an explicit area
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1600 $::env(IMAGE)
