@@ -85,6 +85,17 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(foreach stage,floorplan place final,$(eval $(call pnr_def_rule,$(level),$(stage)))))
 
+# Netlist of a stage, for equivalence with the RTL
+define pnr_netlist_rule
+$(call pnr_work,$(1))/$(2).v: pnr-$(1)-$(2)
+	@echo "read_db $(call pnr_results,$(1))/$(pnr_result_$(2))" > $(call pnr_work,$(1))/write_$(2)_netlist.tcl
+	@echo "write_verilog $$@" >> $(call pnr_work,$(1))/write_$(2)_netlist.tcl
+	$(PNR_EXE) -exit -no_init $(call pnr_work,$(1))/write_$(2)_netlist.tcl > $(call pnr_work,$(1))/write_$(2)_netlist.log 2>&1
+	test -s $$@
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,place final,$(eval $(call pnr_netlist_rule,$(level),$(stage)))))
+
 define pnr_report_rule
 .PHONY: pnr-$(1)-report-$(2)
 pnr-$(1)-report-$(2): pnr-$(1)-$(2)

@@ -1,0 +1,46 @@
+# Sharda-RFU build: bench, synthesis, layout and sign-off of every level
+
+LEVELS := rfu_bank rfu_frontend rfu_top
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all ci bench mutants coverage early equiv-placed-rfu_bank check-floorplan signoff model help
+all: bench synth
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+-include model/murphi/model.mk
+
+# Bench, design and lock checks of every level
+bench: $(addprefix bench-,$(LEVELS))
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*.bench
+
+# Mutants and coverage of the whole design, by the top's bench
+mutants:
+	signoff run signoff/rfu_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top.mutants
+coverage:
+	signoff run signoff/rfu_top.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top.coverage
+
+# Constraints and taps before routing
+early: early-rfu_bank early-rfu_frontend early-rfu_top
+early-rfu_bank: pnr-rfu_bank-def
+	signoff run signoff/rfu_bank.toml --early build/rfu_bank/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/rfu_bank.early
+early-rfu_frontend: synth-rfu_frontend
+	signoff run signoff/rfu_frontend.toml --early build/rfu_frontend/synth/rfu_frontend.v -j $(SIGNOFF_JOBS) --out build/signoff/rfu_frontend.early
+early-rfu_top: synth-rfu_top
+	signoff run signoff/rfu_top.toml --early build/rfu_top/synth/rfu_top.v -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top.early
+
+# Floorplan and scan targets of the placed bank, and its netlist against the RTL
+check-floorplan: pnr-rfu_bank-check
+equiv-placed-rfu_bank: build/rfu_bank/pnr/place.v
+	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
+
+# What CI runs on every landing
+ci: bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+
+# Whole sign-off of every level, partitions first
+signoff:
+	signoff run signoff/rfu_bank.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rfu_frontend.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rfu_top.toml -j $(SIGNOFF_JOBS)
