@@ -1,0 +1,96 @@
+# Own sign-off checks: flat timing on laypnr, scan and reset simulations on poppy
+
+OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OWN_BUILD ?= $(OWN_ROOT)/build/checks
+OWN_SCRIPTS := $(OWN_ROOT)/signoff/own
+FLOW_HOME ?= /opt/orfs/flow
+OWN_TIMEOUT ?= 1800
+OWN_STA ?= laypnr -threads 3 -no_splash -no_init -exit
+OWN_SIM ?= poppy sim -nospecify -timescale 1ns/1ps --threads 2 --build-threads 3
+OWN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_LEF := $(FLOW_HOME)/platforms/asap7/lef
+OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
+
+# Final netlist, parasitics and DEF of a level: sign-off's own when its whole
+# run has written them, else those of the layout flow
+own_signoff = $(OWN_ROOT)/build/signoff/$(1)
+own_flow = $(OWN_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base
+own_corner_tag = $(if $(filter slow,$(1)),SS,FF)
+own_from_signoff = $(and $(wildcard $(call own_signoff,$(1))/layout/final.v),$(wildcard $(call own_signoff,$(1))/parasitics/SS.spef),$(wildcard $(call own_signoff,$(1))/parasitics/FF.spef))
+own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout/final.v,$(call own_flow,$(1))/6_final.v)
+own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
+own_def = $(firstword $(wildcard $(call own_signoff,$(1))/layout/final.def) $(call own_flow,$(1))/6_final.def)
+
+OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share
+OWN_LEVELS := rfu_bank rfu_frontend rfu_top
+
+.PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
+
+# Every check runs, whatever the others gave
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# One session for each mode and corner
+own_flat_log = $(OWN_BUILD)/flat/$(1).$(2).log
+define own_flat_session
+echo "flat-timing $(1) $(2): $(call own_netlist,rfu_top) $(call own_spef,rfu_top,$(2)) $(call own_netlist,rfu_frontend) $(call own_spef,rfu_frontend,$(2)) $(call own_netlist,rfu_bank) $(call own_spef,rfu_bank,$(2))"; \
+(cd $(OWN_ROOT) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+  FLAT_TOP_NETLIST=$(call own_netlist,rfu_top) FLAT_TOP_SPEF=$(call own_spef,rfu_top,$(2)) \
+  FLAT_FRONTEND_NETLIST=$(call own_netlist,rfu_frontend) FLAT_FRONTEND_SPEF=$(call own_spef,rfu_frontend,$(2)) \
+  FLAT_BANK_NETLIST=$(call own_netlist,rfu_bank) FLAT_BANK_SPEF=$(call own_spef,rfu_bank,$(2)) \
+  timeout $(OWN_TIMEOUT) $(OWN_STA) $(OWN_SCRIPTS)/flat_timing.tcl) > $(call own_flat_log,$(1),$(2)) 2>&1; \
+rc=$$?; \
+grep "^flat-timing $(1) $(2):" $(call own_flat_log,$(1),$(2)); \
+grep -q "^flat-timing $(1) $(2): .*\(PASS\|FAIL\)" $(call own_flat_log,$(1),$(2)) || \
+  echo "flat-timing $(1) $(2): FAIL (exit $$rc with no verdict, see $(call own_flat_log,$(1),$(2)))"; \
+if [ $$rc -ne 0 ] || ! grep -q "^flat-timing $(1) $(2): .*PASS$$" $(call own_flat_log,$(1),$(2)); then status=1; fi;
+endef
+
+flat-timing:
+	@mkdir -p $(OWN_BUILD)/flat
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call own_flat_session,$(mode),$(corner)))) \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; echo "flat-timing: PASS"
+
+# Scan shift and reset simulations of each level; the top runs with the partitions' netlists
+own_sim_netlists = --netlist $(call own_netlist,$(1)) \
+  $(if $(filter rfu_top,$(1)),--netlist $(call own_netlist,rfu_frontend) --netlist $(call own_netlist,rfu_bank))
+own_sim_models_rfu_bank := fakeregfile_128x64.sv fakeram_256x64.sv
+own_sim_models_rfu_frontend := fakeram_256x128.sv
+own_sim_models_rfu_top := fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv
+own_sim_args = --level $(1) $(call own_sim_netlists,$(1)) \
+  $(foreach model,$(own_sim_models_$(1)),--model $(OWN_ROOT)/rtl/models/$(model)) \
+  --cells $(OWN_CELL_MODELS) --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT)
+
+define own_sim_rules
+scan-shift-$(1):
+	@python3 $(OWN_SCRIPTS)/scan_shift.py $(call own_sim_args,$(1)) --work $(OWN_BUILD)/scan/$(1)
+x-after-reset-$(1):
+	@python3 $(OWN_SCRIPTS)/x_after_reset.py $(call own_sim_args,$(1)) --work $(OWN_BUILD)/reset/$(1)
+endef
+$(foreach level,$(OWN_LEVELS),$(eval $(call own_sim_rules,$(level))))
+
+scan-shift x-after-reset:
+	@failed=""; \
+	for level in $(OWN_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk $@-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL ($${failed# })"; exit 1; fi; echo "$@: PASS"
+
+floorplan-targets:
+	@python3 $(OWN_SCRIPTS)/floorplan_targets.py \
+	  $(foreach level,$(OWN_LEVELS),--netlist $(level)=$(call own_netlist,$(level))) \
+	  --top-def $(call own_def,rfu_top) --tech-lef $(OWN_LEF)/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(OWN_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram_256x64,--lef $(OWN_LEF)/$(macro).lef) \
+	  --lef $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef --lef $(OWN_ROOT)/build/rfu_bank/views/rfu_bank.lef \
+	  --top-check $(OWN_ROOT)/flow/rfu_top/check_top.py --top-config $(OWN_ROOT)/flow/rfu_top/config.mk
+
+ir-share:
+	@python3 $(OWN_SCRIPTS)/ir_share.py --top $(call own_signoff,rfu_top)/report.json \
+	  --partition $(call own_signoff,rfu_bank)/report.json --partition $(call own_signoff,rfu_frontend)/report.json
