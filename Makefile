@@ -9,6 +9,7 @@ all: bench synth
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/checks.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -44,3 +45,4 @@ signoff:
 	signoff run signoff/rfu_bank.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rfu_frontend.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rfu_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
