@@ -427,9 +427,9 @@ Address  Name           Access  Contents
 2-15     none           RO      read 0
 =======  =============  ======  ===========================================
 
-A configuration descriptor is counted after its own access, so a read of the
-configs counter returns the count of earlier configuration descriptors. A
-write of the configs counter leaves it at 0.
+A write of the configs counter clears it and is not counted. Every other
+configuration descriptor is counted after its own access, so a read of the
+configs counter returns the count of earlier configuration descriptors.
 
 Top registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~

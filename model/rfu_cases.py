@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rfu_model import (  # noqa: E402
     KIND_LOOKUP, KIND_READ, KIND_RESERVED, KIND_WRITE, OP_LOOKUP, STATUS_ECC_ERROR,
     TARGET_BANK_REG, TARGET_BUCKET, TARGET_FRONTEND_REG, TARGET_LIST, TARGET_LIVENESS, TARGET_MEMBER,
-    TARGET_SET_PENDING, TARGET_TOP_REG, RESULT_ALL, RfuModel, bucket_data,
+    TARGET_SET_PENDING, TARGET_TOP_REG, RESULT_ALL, RfuModel, bucket_data, clock_step,
     flow_hashes, make_descriptor, make_payload)
 
 # control byte of a vector line
@@ -182,6 +182,22 @@ class Run:
     def clock_at(self, bank, cycle):
         """Tick and epochs that `bank` will use in `cycle`, if its control stays as it is."""
         return self.model.banks[bank].clock_in(cycle - self.now)
+
+    def tick_steps(self, bank, count):
+        """The next `count` cycles to send a descriptor whose bank stage sees a new tick."""
+        state = self.model.banks[bank]
+        tick, prescaler, epochs = state.tick, state.prescaler, state.epochs
+        steps = []
+        ahead = 0
+        while len(steps) < count:
+            ahead += 1
+            previous = tick
+            tick, prescaler, epochs, _ = clock_step(tick, prescaler, epochs, state.prescale, state.run)
+            if tick != previous and ahead > 10:
+                steps.append(self.now + ahead - 10)
+            if ahead > 70000:
+                raise CaseError(f"{self.name}: bank {bank} tick does not advance")
+        return steps
 
     def cycle_for_tick(self, bank, tick, epochs=None):
         """First cycle to send a descriptor whose bank stage sees the given tick."""
@@ -546,6 +562,13 @@ def case_drain_interval(run):
     run.check(verify)
 
 
+# Single flips on data bits at odd and even positions and on check bits; double
+# flips whose syndrome is 1; triple flips that decode as a third data bit.
+INJECTION_MASKS = ((0,), (2,), (4,), (11,), (25,), (26,), (29,), (31,),
+                   (2, 3), (12, 13), (0, 27), (0, 1, 26), (5, 17, 26), (9, 20, 26),
+                   (3, 10, 28), (6, 14, 22))
+
+
 def case_ecc_inject(run):
     drains = {bank: [3] * 16 for bank in range(4)}
     run.reset(8)
@@ -613,6 +636,19 @@ def case_ecc_inject(run):
         run.set_pending(bank, index(21), 9, 1, 1)
         errored.append((hit(21), bank))
         run.read(TARGET_BUCKET, index(21), bank)
+        run.idle(10)
+
+        # injection masks of one, two and three bits, read 1 to 4 cycles after the
+        # write (forwarded) and again from memory
+        lows = list(range(54, 64)) + list(range(32, 40))
+        for number, bits in enumerate(INJECTION_MASKS):
+            flips = sum(1 << bit for bit in bits)
+            run.bucket(bank, index(lows[number]), 1 + number, 2 + number, number & 1, 0, flips)
+            run.idle(number % 4)
+            run.read(TARGET_BUCKET, index(lows[number]), bank)
+        run.idle(5)
+        for number in range(len(INJECTION_MASKS)):
+            run.read(TARGET_BUCKET, index(lows[number]), bank)
         run.idle(10)
 
         # a full write repairs an uncorrectable bucket, seen by hits 1 to 4 cycles later
@@ -814,6 +850,8 @@ def case_config_tables(run):
     run.write(TARGET_FRONTEND_REG, 5, 0xFFFFFFFF)
     run.write(TARGET_FRONTEND_REG, 0, 0xFFFFFFFF)
     run.read(TARGET_FRONTEND_REG, 0)
+    run.write(TARGET_FRONTEND_REG, 1, 0xFFFFFFFF)
+    run.read(TARGET_FRONTEND_REG, 1)
     run.read(TARGET_TOP_REG, 0)
     run.read(TARGET_FRONTEND_REG, 5)
 
@@ -829,6 +867,28 @@ def case_config_tables(run):
     run.send(KIND_LOOKUP, 0x0F5, key, reserved=run.random.getrandbits(84))
     run.read(TARGET_BANK_REG, 10, 3, reserved=run.random.getrandbits(106))
     run.read(TARGET_BUCKET, bucket_index(0x07, lows[1]) | 0xFC00, 0)
+
+    # tick read just before and just after each step, so any phase error of the
+    # prescaler shows; several steps at each prescale
+    for prescale in (4, 5, 6, 7, 9):
+        for bank in range(4):
+            run.control(bank, prescale, 1)
+        run.idle(12)
+        reads = {}
+        for bank in range(4):
+            placed = 0
+            for step in run.tick_steps(bank, 12):
+                if step - 1 not in reads and step not in reads:
+                    reads[step - 1] = reads[step] = bank
+                    placed += 1
+                if placed == (2 if prescale == 9 else 3):
+                    break
+            expect(placed > 1, f"config_tables: tick reads of bank {bank} at prescale {prescale}")
+        for cycle in sorted(reads):
+            run.idle_until(cycle)
+            run.read(TARGET_BANK_REG, 5, reads[cycle])
+    for bank in range(4):
+        run.control(bank, 0, 1)
 
     def verify():
         expect(slot_of(run.record(moved), 3)["committed"], "drain written to 0 did not act")
@@ -1105,12 +1165,19 @@ def case_bucket_ages(run):
     for bank in range(4):
         run.bank_registers(bank, [0] * 16, 0, 0)
         run.liveness(bank)
+    # one bucket of each 32-bucket age group, read before any lookup sets its age
+    age_reads = []
+    for group in range(32):
+        for bank in range(4):
+            age_reads.append(run.read(TARGET_BUCKET, group << 5 | (7 * group + bank) & 31, bank))
     after_reset = []
     for lag in range(16):
         for low in range(64):
             after_reset.append(run.lookup(groups[lag], keys[low]))
 
     def verify():
+        for cycle in age_reads:
+            expect(run.record(cycle).read_data >> 26 & 3 == 3, f"bucket_ages: age read at cycle {cycle}")
         for cycle in after_reset:
             for bank in range(4):
                 expect(not slot_of(run.record(cycle), bank)["committed"], f"bucket_ages: move at cycle {cycle}")
