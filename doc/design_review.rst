@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the partition boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below has a failing case, its severity,
+the fix that the plan or the specification now carries, and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` argument
+(``signoff run --only bench``). A second review of the plan added R-1 to R-3;
+the rest of our own findings follow from writing the specification.
+
+Cases worked and found sound: the 16-cycle latency on every bank, the
+four-deep forwarding window (hits 1 to 3 cycles apart forwarded from B3 to B5,
+4 apart forwarded from B6 on the same edge as the write, 5 apart read from
+memory), writes followed by lookups in the next cycle, the sustained access
+rate of the single-port and 1R1W macros, the die derivation and the
+SRAM-launched stages at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With an 8-bit timestamp alone, D = 100 and hits at ticks 10 and 300
+       give (300 - 10) mod 256 = 34, so a bucket idle for 290 ticks looks
+       busy and its move never commits.
+     - serious
+     - A 2-bit age per bucket in flops, epochs of 128 ticks, D at most 127.
+       The idle test is then exact.
+     - ``drain_interval`` (gaps of 127, 128, 255, 256, 300 and 1,000 ticks at
+       D of 0, 1 and 127)
+   * - DR-2
+     - Memories power up random and about half of all words decode as a
+       double error. A configuration write that honours the old word's check
+       can never initialize such a bucket.
+     - serious
+     - A full bucket write ignores the old word and its check bits and writes
+       a fresh code word. It is not counted as an error.
+     - ``ecc_inject`` (repair of a double-error bucket, read back clean);
+       gate simulation from random memories
+   * - DR-3
+     - A lookup that found a double error is forwarded to the next lookup of
+       the bucket, which returns ``ok`` with a wrong member and writes it
+       back with valid check bits.
+     - serious
+     - Each in-flight update carries a will-write bit and only such stages
+       are matched. A full write's injected status travels with it.
+     - ``ecc_inject`` (lookups 1 to 5 cycles after a double-error injection
+       all return ``ecc_error``, bucket unchanged)
+   * - DR-4
+     - A mid-traffic reset clears the tick but keeps old last-hit ticks, so
+       (0 - 179) mod 256 = 77 > D = 20 commits a move while older packets are
+       still queued.
+     - serious
+     - Reset sets every age to 3 (idle only two epochs after reset) and
+       every member down. The specification lists what software restores.
+     - ``reset_mid_traffic``, ``set_pending_age``
+   * - DR-5
+     - With square banks the corridor is the remainder, 29 um, and about 480
+       wires must pass the 25 um keep-out in 2 um on each side.
+     - serious
+     - The corridor height comes from the wire count, at least 50 um, and
+       the banks are wider than tall.
+     - top global route with no overflow around the keep-out (runs/)
+   * - DR-6
+     - A 128-bit list entry can't be read back through a 64-bit field.
+     - medium
+     - List reads return the half that address bit 10 selects.
+     - ``config_tables`` (both halves in every list macro)
+   * - DR-7
+     - The kit's macro models are single port (register file) and OR new
+       data into old, so 0x03 overwritten by 0x04 reads 0x07.
+     - medium
+     - A model of our own for each macro, overwriting.
+     - ``config_tables`` (overwrites that clear bits); sign-off's macros check
+   * - DR-8
+     - Error injection on "the next bucket write" hits an arbitrary lookup at
+       full rate.
+     - medium
+     - The flip mask travels with a full bucket write.
+     - ``ecc_inject``
+   * - DR-9
+     - Every SRAM input needs 55 ps of hold (derated), more than a flop's
+       clock-to-output at FF.
+     - medium
+     - Room for hold buffers at each macro's pin side and a hold margin in
+       the flow.
+     - FF hold and hold-buffer count after the clock tree (runs/)
+   * - DR-10
+     - 2048 buckets a bank needs eight register files and a die taller than
+       the keep-out allows.
+     - minor
+     - The plan states that 2048 is not planned, and why.
+     - none needed
+   * - DR-11
+     - The top's M8 runs parallel to the partitions' M6 supply pins, and MX
+       moves them.
+     - medium
+     - M7 straps join M8 to the partitions' M6 pins, whose straps are
+       symmetric about the partition's horizontal centre line.
+     - sign-off grid and macros checks at the top; the floorplan check
+   * - DR-12
+     - Results keep leaving for a few cycles after ``rst_n`` falls, because
+       reset is registered on entry.
+     - minor
+     - The specification gives the number: up to three, in the cycle in
+       which ``rst_n`` falls and the two after.
+     - ``reset_mid_traffic``
+   * - DR-13
+     - A flow SDC that holds ``scan_en`` at 1 leaves gated shift paths
+       without hold repair, since OpenSTA passes no edge through such a gate.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free; sign-off's modes hold it.
+     - sign-off hold in mode ``shift`` at FF
+   * - DR-14
+     - Sign-off refuses a parameter override on a hardened instance, and the
+       front end and top need the bucket count.
+     - minor
+     - ``BUCKETS_PER_BANK`` lives in the package.
+     - sign-off design check
+   * - R-1
+     - Set-pending writes the bucket, and a bucket write sets age 0. With
+       D = 50, last hit at tick 10 and the age at 2, a set-pending makes the
+       next lookup compute 21 - 10 = 11 and keep the old member. After a reset
+       the opposite happens: a stale tick of 100 gives (5 - 100) mod 256 = 161
+       and a move commits at once.
+     - serious
+     - Set-pending keeps the age and the last-hit tick, and the forwarded
+       update carries the age. Only lookups and full writes set age 0, and
+       both store the current tick.
+     - ``set_pending_age``
+   * - R-2
+     - The two-epoch protection after reset is timed by the prescaler's reset
+       value. With p = 10 and D = 100 software expects about 102 us, but at
+       p = 0 two epochs last 256 cycles, and a lookup 1 us after reset commits
+       a pending move.
+     - serious
+     - A run bit in each bank's control register, 0 after reset. While it is
+       0 the tick and the epoch count hold, so no unforced move can commit.
+       Software sets it after restoring the prescale and drain intervals, and
+       the two epochs count from there.
+     - ``set_pending_age``, ``reset_mid_traffic``
+   * - R-3
+     - A lookup up to four cycles behind a full write of a bucket that holds
+       an uncorrectable word reads the old word, reports ``ecc_error`` and
+       drops the packet, although the good value is in flight.
+     - serious
+     - When a forward is taken, the ECC result of the word read from memory
+       is ignored, with its status, write inhibit and counts. The forwarded
+       value carries the status of the word that memory will hold.
+     - ``ecc_inject``
+   * - R-4
+     - A full write with a flip mask of three or more bits is miscorrected on
+       a later read, but a forward of the clean value would hide that, so the
+       same lookup would give two answers depending on its distance.
+     - minor
+     - The in-flight value of a full write is the decode of the injected
+       word, so a forwarded access sees what a memory read gives.
+     - ``ecc_inject``, ``random_mixed``
+   * - R-5
+     - The top leaves reset two cycles before the partitions. With a reset of
+       two cycles, the front end's last slot request (still valid in the
+       cycle before its own reset acts) enters the top after the top's reset
+       and produces a stray result.
+     - medium
+     - The minimum reset length is 3 cycles, so every partition output is
+       clear before the top leaves reset.
+     - ``reset_mid_traffic`` (reset at exactly 3 cycles)
+   * - R-6
+     - Counters and drain intervals read or written at different stages from
+       the lookups that use them would make their order depend on distance.
+     - minor
+     - Every bank register access happens in B3 with the lookups, member and
+       liveness accesses in B4, list and front-end registers in F1, top
+       registers in R1, so every effect is in arrival order.
+     - ``config_tables``, ``random_mixed``

@@ -1,0 +1,10 @@
+run,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,description
+synth-1,rfu_bank,synthesis,-0.0403,-0.4433,,,,4126.7,first synthesis at SS; ideal clocks; worst path the age read word
+synth-1,rfu_frontend,synthesis,-0.0226,-0.1089,,,,6528.0,first synthesis at SS; ideal clocks; worst path the first CRC half
+synth-1,rfu_top,synthesis,-0.0166,-0.0392,,,,883.0,first synthesis at SS; top logic alone; worst path the conflict and drop counters
+trial-1,rfu_bank,place,0.0553,0,-0.0015,,,4538,trial placement; ideal clocks; 54.5% at the floorplan
+trial-1,rfu_bank,final,0.0229,0,0.0111,1 track,0,4672,trial through routing; tree and repair at both corners
+trial-1,rfu_frontend,place,0.0392,0,-0.0123,,,6928,trial placement; ideal clocks; 52.9% at the floorplan
+trial-1,rfu_frontend,final,0.0397,0,0.0055,47 tracks,0,7034,trial through routing; tree and repair at both corners
+trial-1,rfu_top,place,-0.0388,-0.0388,0.0080,,,,trial placement on interim partition abstracts; only miss scan_en into u_frontend
+trial-1,rfu_top,grt,-0.0778,-0.3345,-0.0456,0,,,global route on interim abstracts; no overflow around the keep-out
