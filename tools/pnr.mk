@@ -38,8 +38,8 @@ pnr_hooks_grt :=
 pnr_hooks_route :=
 pnr_hooks_final :=
 
-# Netlist from synthesis, or the scratch one until synthesis has run
-pnr_netlist = $(firstword $(wildcard $(PNR_BUILD)/$(1)/synth/$(1).v) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).v)
+# Netlist from synthesis
+pnr_netlist = $(PNR_BUILD)/$(1)/synth/$(1).v
 pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
 pnr_work = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
@@ -60,7 +60,7 @@ pnr_inputs = $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/tools/pnr.mk \
 
 define pnr_stage_rule
 .PHONY: pnr-$(1)-$(2)
-pnr-$(1)-$(2): $(if $(pnr_before_$(2)),pnr-$(1)-$(pnr_before_$(2)))
+pnr-$(1)-$(2): $(if $(pnr_before_$(2)),pnr-$(1)-$(pnr_before_$(2)),synth-$(1))
 	@mkdir -p $(call pnr_work,$(1))/stamps
 	@ls $(call pnr_inputs,$(1),$(2)) > /dev/null
 	@hash=$$$$(cat $(call pnr_inputs,$(1),$(2)) | sha256sum | cut -d' ' -f1); \
