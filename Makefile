@@ -34,7 +34,7 @@ early-rfu_top: synth-rfu_top
 
 # Floorplan and scan targets of the placed bank, and its netlist against the RTL
 check-floorplan: pnr-rfu_bank-check
-equiv-placed-rfu_bank: build/rfu_bank/pnr/place.v
+equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
