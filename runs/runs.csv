@@ -8,3 +8,4 @@ trial-1,rfu_frontend,place,0.0392,0,-0.0123,,,6928,trial placement; ideal clocks
 trial-1,rfu_frontend,final,0.0397,0,0.0055,47 tracks,0,7034,trial through routing; tree and repair at both corners
 trial-1,rfu_top,place,-0.0388,-0.0388,0.0080,,,,trial placement on interim partition abstracts; only miss scan_en into u_frontend
 trial-1,rfu_top,grt,-0.0778,-0.3345,-0.0456,0,,,global route on interim abstracts; no overflow around the keep-out
+bench-2,rfu_top,bench,,,,,,,bench after the survivor tests; coverage 616/616 lines and 207/207 branches; mutants 27/30 and 18/20
