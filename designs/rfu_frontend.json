@@ -62,7 +62,8 @@
       "tests/cases/set_pending_age.hex",
       "tests/cases/bucket_ages.hex",
       "tests/cases/bucket_age_steps.hex",
-      "tests/cases/random_mixed.hex"
+      "tests/cases/random_mixed.hex",
+      "tests/cases/pipeline_sequences.hex"
     ],
     "seconds": 20,
     "plusargs": [
@@ -76,7 +77,8 @@
       "+test=set_pending_age",
       "+test=bucket_ages",
       "+test=bucket_age_steps",
-      "+test=random_mixed"
+      "+test=random_mixed",
+      "+test=pipeline_sequences"
     ],
     "instance": "dut.u_frontend"
   },

@@ -651,6 +651,16 @@ def case_ecc_inject(run):
             run.read(TARGET_BUCKET, index(lows[number]), bank)
         run.idle(10)
 
+        # Every data bit flipped alone (corrected) and with the parity bit
+        # (uncorrectable, syndrome at that bit), read back 1 to 4 cycles later.
+        # The forwarded value must match what memory will give.
+        for number, flips in enumerate(flip for bit in range(26) for flip in (1 << bit, 1 << bit | 1 << 31)):
+            low = 41 + number % 7
+            run.bucket(bank, index(low), 3 + number, 5, 1, 0, flips)
+            run.idle((number + bank) % 4)
+            run.read(TARGET_BUCKET, index(low), bank)
+        run.idle(10)
+
         # a full write repairs an uncorrectable bucket, seen by hits 1 to 4 cycles later
         for k in range(1, 6):
             low = 20 + k
@@ -663,6 +673,15 @@ def case_ecc_inject(run):
             repaired.append((hit(20), bank))
         run.read(TARGET_BUCKET, index(20), bank)
         run.idle(10)
+
+    # more than 1,024 corrected reads, so bits 9 and 10 of the counter toggle
+    run.bucket(0, index(47), 6, 0, 0, 0, 1 << 9)
+    run.idle(5)
+    for count in range(1100):
+        run.read(TARGET_BUCKET, index(47), 0)
+        if count == 600:
+            run.read(TARGET_BANK_REG, 7, 0)
+    run.read(TARGET_BANK_REG, 7, 0)
 
     # counters, cleared by a write
     bank = 2
@@ -818,6 +837,36 @@ def case_config_tables(run):
     run.read(TARGET_TOP_REG, 1)
     run.write(TARGET_TOP_REG, 1, 0x1234)
     run.read(TARGET_TOP_REG, 1)
+
+    # each pair of slots alone on one bank, the others on other banks
+    paired = 0x33D
+    for earlier in range(4):
+        for later in range(earlier + 1, 4):
+            others = iter((0x07, 0x37))
+            lags = [0x27 if slot == earlier else 0x2E if slot == later else next(others) for slot in range(4)]
+            run.list_entry(paired, [run.destination(lag, slot & 1) for slot, lag in enumerate(lags)])
+            run.lookup(paired, key)
+    run.read(TARGET_TOP_REG, 1)
+
+    # one row in all four list memories, written in both orders and read back
+    row = run.random.getrandbits(8)
+    for order in ((0, 1, 2, 3), (3, 2, 1, 0)):
+        for macro in order:
+            run.write(TARGET_LIST, macro << 8 | row, run.random.getrandbits(128))
+        for macro in range(4):
+            run.read(TARGET_LIST, macro << 8 | row)
+            run.read(TARGET_LIST, macro << 8 | row | 1 << 10)
+
+    # writes to the other front-end registers leave the lookup count alone
+    run.lookup(paired, key)
+    for address in (1, 2, 15):
+        run.write(TARGET_FRONTEND_REG, address, 0xFFFFFFFF)
+        run.read(TARGET_FRONTEND_REG, 0)
+
+    # reserved kind and lookups whose key holds the list target
+    run.send(KIND_RESERVED, paired, make_payload(TARGET_LIST, paired, run.random.getrandbits(128)))
+    run.lookup(0x0F5, make_payload(TARGET_LIST, 0x2C0, run.random.getrandbits(128)))
+    run.read(TARGET_LIST, paired)
 
     # member and liveness read-back in every bank
     for bank in range(4):
@@ -1132,10 +1181,10 @@ def case_set_pending_age(run):
     run.check(verify)
 
 
-def age_sweep_setup(run, drain):
+def age_sweep_setup(run, drain, prescale=0):
     run.reset(8)
     run.idle(4)
-    run.bring_up(drains={bank: [drain] * 16 for bank in range(4)}, members=32)
+    run.bring_up(drains={bank: [drain] * 16 for bank in range(4)}, members=32, prescale=prescale)
     groups = {}
     for lag in range(16):
         groups[lag] = 0x200 | lag << 4 | lag
@@ -1152,10 +1201,15 @@ def sweep_write(run, lag, low):
 
 def case_bucket_ages(run):
     """Reset sets the age of every bucket in every bank to 3."""
-    groups, keys = age_sweep_setup(run, 127)
+    # A tick every 64 cycles keeps the whole sweep inside the first epoch, so
+    # every bucket reads back age 0 after its write.
+    groups, keys = age_sweep_setup(run, 127, prescale=6)
     for lag in range(16):
         for low in range(64):
             sweep_write(run, lag, low)
+    written = []
+    for index in range(1024):
+        written.append(run.read(TARGET_BUCKET, index, index % 4))
 
     # After the reset, with D of 0 and run 0, a bucket is idle only if its age
     # is not 3 (its last-hit tick is that of its write, mostly not 0).
@@ -1176,6 +1230,8 @@ def case_bucket_ages(run):
             after_reset.append(run.lookup(groups[lag], keys[low]))
 
     def verify():
+        for cycle in written:
+            expect(run.record(cycle).read_data >> 26 & 3 == 0, f"bucket_ages: written age at cycle {cycle}")
         for cycle in age_reads:
             expect(run.record(cycle).read_data >> 26 & 3 == 3, f"bucket_ages: age read at cycle {cycle}")
         for cycle in after_reset:
@@ -1219,6 +1275,79 @@ def case_bucket_age_steps(run):
             for bank in range(4):
                 expect(not slot_of(run.record(early), bank)["committed"], f"move at cycle {early}")
                 expect(slot_of(run.record(late), bank)["committed"], f"no move at cycle {late}")
+    run.check(verify)
+
+
+def case_pipeline_sequences(run):
+    """Sequences found by the model check of the bucket pipeline, at their exact timings."""
+    run.reset(8)
+    run.idle(4)
+    run.bring_up(members=16)
+    lag = 6
+    groups = {}
+    for bank in range(4):
+        destinations = [None] * 4
+        destinations[bank] = run.destination(bank << 4 | lag, 0)
+        groups[bank] = 0x300 + bank
+        run.list_entry(groups[bank], destinations)
+    key = run.key_for([(0, 12)])
+    recent, earlier, looked_up = bucket_index(lag, 10), bucket_index(lag, 11), bucket_index(lag, 12)
+    for bank in range(4):
+        for low in range(10, 20):
+            run.bucket(bank, bucket_index(lag, low), run.random.randrange(16))
+
+    def boundary(bank, earliest):
+        """First cycle from `earliest` whose bank stage ends on an epoch boundary."""
+        cycle = earliest
+        while (run.clock_at(bank, cycle + 10)[0] & 0x7F) != 0x7F:
+            cycle += 1
+        return cycle
+
+    # Bucket reads from memory in the boundary cycle and in each of the three
+    # cycles after it, whose age is read before the boundary and used after it.
+    # One bucket was written in this epoch (age 0 to 1), the other in the
+    # previous one (1 to 2).
+    reads = []
+    for bank in range(4):
+        t = boundary(bank, run.now + 140)
+        run.idle_until(t - 140)
+        run.bucket(bank, earlier, 2)
+        run.idle_until(t - 40)
+        run.bucket(bank, recent, 1)
+        run.idle_until(t)
+        order = (recent, recent, earlier, recent, earlier) if bank % 2 == 0 \
+            else (earlier, earlier, recent, earlier, recent)
+        for offset, index in enumerate(order):
+            young = index == recent
+            expected = (0 if young else 1) if offset == 0 else (1 if young else 2)
+            reads.append((run.read(TARGET_BUCKET, index, bank), expected))
+
+    # a lookup whose update ends on a boundary, read back 2 cycles later and from memory
+    for bank in range(4):
+        t = boundary(bank, run.now + 12)
+        run.idle_until(t)
+        run.lookup(groups[bank], key)
+        run.idle(1)
+        reads.append((run.read(TARGET_BUCKET, looked_up, bank), 1))
+        run.idle(5)
+        reads.append((run.read(TARGET_BUCKET, looked_up, bank), 1))
+
+    # set-pending after reset, read back 1, 4 and 6 cycles later with age 3
+    run.idle(20)
+    run.reset(3)
+    run.idle(4)
+    for bank in range(4):
+        index = bucket_index(lag, 14 + bank)
+        run.set_pending(bank, index, 9, 1, bank & 1)
+        for gap in (1, 3, 2):
+            run.idle(gap - 1)
+            reads.append((run.read(TARGET_BUCKET, index, bank), 3))
+        run.idle(2)
+
+    def verify():
+        for cycle, age in reads:
+            found = run.record(cycle).read_data >> 26 & 3
+            expect(found == age, f"pipeline_sequences: age {found} read at cycle {cycle}, not {age}")
     run.check(verify)
 
 
@@ -1316,6 +1445,7 @@ CASES = {
     "bucket_ages": (case_bucket_ages, 10),
     "bucket_age_steps": (case_bucket_age_steps, 11),
     "random_mixed": (case_random_mixed, 9),
+    "pipeline_sequences": (case_pipeline_sequences, 12),
 }
 
 
