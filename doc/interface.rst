@@ -356,7 +356,7 @@ A read of target 3 returns, in result data bits 31:0:
 Bits     Meaning
 =======  =============================================================
 25:0     bucket fields, corrected where correctable
-27:26    age in cycle ``c + 10``
+27:26    age in cycle ``c + 10``, before that cycle's epoch step
 29:28    ECC status: 0 clean, 1 corrected, 2 uncorrectable
 31:30    0
 =======  =============================================================
