@@ -100,23 +100,23 @@ valid in cycle ``c + 5``.
 Bank (``rfu_bank``)
 ~~~~~~~~~~~~~~~~~~~
 
-=================  =========  =====  ==============================================
-Port               Direction  Bits   Meaning
-=================  =========  =====  ==============================================
-``clk``, ``rst_n``  in        1, 1   clock and reset (from the top's reset register)
-``req_valid``      in         1      a request is present
-``req_op``         in         4      operation (table below)
-``req_slot``       in         2      slot of the result that the response fills
-``req_index``      in         10     bucket index, member, liveness word or register
-``req_data``       in         64     configuration data
-``rsp_valid``      out        1      a response is present
-``rsp_slot``       out        2      copy of ``req_slot``
-``rsp_status``     out        3      slot status
-``rsp_data``       out        32     member entry or read data
-``scan_en``        in         1
-``scan_in``        in         2
-``scan_out``       out        2
-=================  =========  =====  ==============================================
+===================  =========  =====  ==============================================
+Port                 Direction  Bits   Meaning
+===================  =========  =====  ==============================================
+``clk``, ``rst_n``   in         1, 1   clock and reset (from the top's reset register)
+``req_valid``        in         1      a request is present
+``req_op``           in         4      operation (table below)
+``req_slot``         in         2      slot of the result that the response fills
+``req_index``        in         10     bucket index, member, liveness word or register
+``req_data``         in         64     configuration data
+``rsp_valid``        out        1      a response is present
+``rsp_slot``         out        2      copy of ``req_slot``
+``rsp_status``       out        3      slot status
+``rsp_data``         out        32     member entry or read data
+``scan_en``          in         1
+``scan_in``          in         2
+``scan_out``         out        2
+===================  =========  =====  ==============================================
 
 A request is at the ``req_*`` ports in cycle ``c + 7`` and its response at
 the ``rsp_*`` ports, from a register, in cycle ``c + 14``: seven cycles
@@ -173,21 +173,21 @@ Bits       Field     Meaning
 255:150    reserved  ignored
 =========  ========  ===============================================================
 
-======  =================  =====  ==========  =======================================
-Target  Name               Where  Address     Data
-======  =================  =====  ==========  =======================================
-0       top register       top    3:0         32 bits, see top registers
-1       front-end register front  3:0         32 bits, see front-end registers
-2       replication list   front  9:0 group;  write: 128 bits (the whole entry);
-                                  10 half     read: 64 bits, half 0 is bits 63:0
-3       bucket             bank   9:0 index   write: bucket fields 17:0, flip mask 63:32;
-                                              read: bucket read word
-4       set pending        bank   9:0 index   write: bits 15:8, 16 and 17; read is an error
-5       member             bank   7:0 entry   write and read: bits 29:0
-6       liveness           bank   2:0 word    write and read: bits 31:0
-7       bank register      bank   3:0         32 bits, see bank registers
-8-15    none               front  none        configuration error
-======  =================  =====  ==========  =======================================
+======  ====================  =====  ==========  =======================================
+Target  Name                  Where  Address     Data
+======  ====================  =====  ==========  =======================================
+0       top register          top    3:0         32 bits, see top registers
+1       front-end register    front  3:0         32 bits, see front-end registers
+2       replication list      front  9:0 group;  write: 128 bits (the whole entry);
+                                     10 half     read: 64 bits, half 0 is bits 63:0
+3       bucket                bank   9:0 index   write: bucket fields 17:0, flip mask 63:32;
+                                                 read: bucket read word
+4       set pending           bank   9:0 index   write: bits 15:8, 16 and 17; read is an error
+5       member                bank   7:0 entry   write and read: bits 29:0
+6       liveness              bank   2:0 word    write and read: bits 31:0
+7       bank register         bank   3:0         32 bits, see bank registers
+8-15    none                  front  none        configuration error
+======  ====================  =====  ==========  =======================================
 
 A bucket index has ``BUCKETS_PER_BANK`` values; with 512 buckets address bit
 9 is ignored. An operation on a bank travels in slot 0 to the bank that the
@@ -452,7 +452,7 @@ arrival order. The table lists the cases that the hardware must arrange.
 =====================================  ==========================================
 Case                                   Outcome
 =====================================  ==========================================
-Two lookups of one bucket 1 to 4      The later one sees the earlier update
+Two lookups of one bucket 1 to 4       The later one sees the earlier update
 cycles apart                           (forwarded inside the bank), including its
                                        age and a committed move.
 Configuration write and lookup of a    In arrival order, in any adjacent cycles.

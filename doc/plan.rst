@@ -19,18 +19,18 @@ document (Sharda-RFU interface); this plan explains how the unit is built.
 Levels
 ------
 
-==============  ==================  ===============================================
-Module          Instances           Contents
-==============  ==================  ===============================================
-``rfu_top``     1                   crossbar, delay matching, configuration
-                                    decode, result assembly, top registers
-``rfu_frontend`` ``u_frontend``     descriptor input, CRC-32 and CRC-32C,
-                                    replication list (4 x ``fakeram_256x128``),
-                                    request formation
-``rfu_bank``    ``u_bank0`` to      buckets (4 x ``fakeregfile_128x64``), member
-                ``u_bank3``         table (1 x ``fakeram_256x64``), liveness bitmap,
-                                    bucket ages, drain intervals, tick counter
-==============  ==================  ===============================================
+================  ==============  ================================================
+Module            Instances       Contents
+================  ==============  ================================================
+``rfu_top``       1               crossbar, delay matching, configuration
+                                  decode, result assembly, top registers
+``rfu_frontend``  ``u_frontend``  descriptor input, CRC-32 and CRC-32C,
+                                  replication list (4 x ``fakeram_256x128``),
+                                  request formation
+``rfu_bank``      ``u_bank0`` to  buckets (4 x ``fakeregfile_128x64``), member
+                  ``u_bank3``     table (1 x ``fakeram_256x64``), liveness bitmap,
+                                  bucket ages, drain intervals, tick counter
+================  ==============  ================================================
 
 The bank's size parameter ``BUCKETS_PER_BANK`` lives in the package
 ``rfu_pkg``, because sign-off refuses a parameter override on a hardened

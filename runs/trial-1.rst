@@ -24,13 +24,13 @@ wide XOR of key bits, from a constant function, fixed it before placement.
 Placement
 ---------
 
-=============  ===========  ==========  =========  ==============  =============
-Level          Utilization  Setup WNS   Hold (FF)  Worst endpoint  SLVT
-=============  ===========  ==========  =========  ==============  =============
-rfu_bank       54.5%        +55.3 ps    -1.5 ps    ``b2_inject_flip[31]`` (B2)  2.3%
-rfu_frontend   52.9%        +39.2 ps    -12.3 ps   ``u_crc32c.low_q[6]`` (F1)   2.8%
-rfu_top        corridor     -38.8 ps    +8.0 ps    ``u_frontend/scan_en``       not read
-=============  ===========  ==========  =========  ==============  =============
+============  ===========  =========  =========  ===========================  ========
+Level         Utilization  Setup WNS  Hold (FF)  Worst endpoint               SLVT
+============  ===========  =========  =========  ===========================  ========
+rfu_bank      54.5%        +55.3 ps   -1.5 ps    ``b2_inject_flip[31]`` (B2)  2.3%
+rfu_frontend  52.9%        +39.2 ps   -12.3 ps   ``u_crc32c.low_q[6]`` (F1)   2.8%
+rfu_top       corridor     -38.8 ps   +8.0 ps    ``u_frontend/scan_en``       not read
+============  ===========  =========  =========  ===========================  ========
 
 Utilization counts the scan flops at the area of the plain flops they replace
 (57.7% in the bank with the scan flops' own area). Hold at placement is with
