@@ -4,6 +4,8 @@ design = "designs/rfu_bank.json"
 
 [files]
 synth = "build/rfu_bank/synth/rfu_bank.v"
+def = "build/rfu_bank/pnr/results/asap7/rfu_bank/base/6_final.def"
+gds = "build/rfu_bank/pnr/results/asap7/rfu_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,6 +23,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+# Slot statuses run from 0 to 3
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[2]"]
+reason = "the slot statuses (ok, member_down, ecc_error, conflict) are 0 to 3, so bit 2 of the 3-bit status port is tied low"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -34,7 +34,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their supply pins are M4 bars, joined from the M5 straps above
+# Macros: their supply pins are M4 bars, joined from M5 straps above
+# A bucket register file is 8.4 um wide, so the core's 5.4 um pitch gave it one
+# strap of each net and 1.27% of static drop. Over the macros the straps run at
+# 2.16 um, which gives every macro at least three of each.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -5,6 +5,10 @@
 # bits. Chain i runs from scan_in[i] to scan_out[i]. The RTL ties scan_out
 # low, so the tie behind each scan_out (through its port buffers) is replaced
 # by the last flop of the chain.
+#
+# At the top, scan_in and scan_out also carry the partitions' chains, which
+# the RTL connects. SCAN_CHAINS then lists the bits that the level's own
+# flops take, and the other bits are left as they are.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -78,18 +82,28 @@ set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
 set chain_bits [bus_bits $block scan_in]
-set chain_count [llength $chain_bits]
-if {$chain_count == 0 || $chain_bits ne [bus_bits $block scan_out]} {
+if {[llength $chain_bits] == 0 || $chain_bits ne [bus_bits $block scan_out]} {
   error "scan stitch: scan_in and scan_out must be buses of the same width"
 }
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  foreach bit $::env(SCAN_CHAINS) {
+    if {$bit ni $chain_bits} {
+      error "scan stitch: SCAN_CHAINS names bit $bit, which scan_in lacks"
+    }
+  }
+  set chain_bits [lsort -integer $::env(SCAN_CHAINS)]
+}
+set chain_count [llength $chain_bits]
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   error "scan stitch: $flop_count scan flops for $chain_count chains"
 }
 
+set chain_index 0
 foreach bit $chain_bits {
-  set first [expr {($bit * $flop_count) / $chain_count}]
-  set last [expr {(($bit + 1) * $flop_count) / $chain_count - 1}]
+  set first [expr {($chain_index * $flop_count) / $chain_count}]
+  set last [expr {(($chain_index + 1) * $flop_count) / $chain_count - 1}]
+  incr chain_index
   set chain {}
   foreach entry [lrange $flops $first $last] {
     lappend chain [lindex $entry 2]
@@ -137,7 +151,8 @@ foreach bit $chain_bits {
     set tail_net [odb::dbNet_create $block "scan_shift_[$tail getName]"]
     [$tail findITerm QN] connect $tail_net
   }
-  set term [$block findBTerm "scan_out\[$bit\]"]
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set term $port
   set net [$term getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
@@ -154,7 +169,21 @@ foreach bit $chain_bits {
     }
   }
   $term disconnect
-  $term connect $tail_net
+  if {$term eq $port} {
+    # The placer drops the port buffers of a tied output, and the tail flop
+    # also drives logic, so the pin gets a buffer of its own.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$bit"]
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set tail_box [$tail getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$tail_box xMin]) / 2}] [expr {([$pin_box yMin] + [$tail_box yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $term connect $tail_net
+  }
 
   # A tie that now drives nothing goes
   if {$net ne "NULL" && [llength [net_sinks $net]] == 0} {

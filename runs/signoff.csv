@@ -1,0 +1,33 @@
+name,figure,value
+rfu_bank,bench_descriptors_per_cycle,1
+rfu_bank,bench_latency_cycles,16
+rfu_bank,bench_latency_spread_cycles,0
+rfu_bank,bench_lookups_per_cycle,4
+rfu_bank,cell_area_um2,2786.91
+rfu_bank,core_area_um2,7646.04
+rfu_bank,die_area_um2,8037.6
+rfu_bank,excepted_endpoints,0
+rfu_bank,exceptions,2
+rfu_bank,hold_slack_ns,0.011081
+rfu_bank,period_ns,1
+rfu_bank,power_mw,50.9514
+rfu_bank,setup_slack_ns,0.069985
+rfu_bank,synth_cells,17491
+rfu_bank,timed_endpoints,14966
+rfu_bank,wire_length_um,101195
+rfu_frontend,bench_descriptors_per_cycle,1
+rfu_frontend,bench_latency_cycles,16
+rfu_frontend,bench_latency_spread_cycles,0
+rfu_frontend,bench_lookups_per_cycle,4
+rfu_frontend,cell_area_um2,1359.32
+rfu_frontend,core_area_um2,12561.5
+rfu_frontend,die_area_um2,13127.2
+rfu_frontend,excepted_endpoints,0
+rfu_frontend,exceptions,2
+rfu_frontend,hold_slack_ns,0.010168
+rfu_frontend,period_ns,1
+rfu_frontend,power_mw,29.5585
+rfu_frontend,setup_slack_ns,0.12427
+rfu_frontend,synth_cells,6204
+rfu_frontend,timed_endpoints,7618
+rfu_frontend,wire_length_um,127494
