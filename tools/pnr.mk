@@ -2,7 +2,8 @@
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_BUILD ?= $(PNR_ROOT)/build
-PNR_LEVELS ?= rfu_bank rfu_frontend
+PNR_PARTITIONS ?= rfu_bank rfu_frontend
+PNR_LEVELS ?= $(PNR_PARTITIONS) rfu_top
 PNR_THREADS ?= 4
 PNR_EXE ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
@@ -56,7 +57,14 @@ pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Content of everything a stage reads, hashed: dates never trigger a rerun
 pnr_inputs = $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/tools/pnr.mk \
   $(addprefix $(PNR_ROOT)/flow/scripts/,$(pnr_hooks_$(2))) \
-  $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/*.sdc))
+  $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/*.sdc)) \
+  $(pnr_inputs_$(1)) $(pnr_inputs_$(1)_$(2))
+
+# The top also reads its own hooks and the partitions' views at every stage,
+# and their GDS in the final stage, where it is merged with its own.
+pnr_views = $(PNR_BUILD)/$(1)/views/$(1).lef $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib
+pnr_inputs_rfu_top = $(wildcard $(PNR_ROOT)/flow/rfu_top/*.tcl) $(foreach level,$(PNR_PARTITIONS),$(call pnr_views,$(level)))
+pnr_inputs_rfu_top_final = $(foreach level,$(PNR_PARTITIONS),$(call pnr_results,$(level))/6_final.gds)
 
 define pnr_stage_rule
 .PHONY: pnr-$(1)-$(2)
@@ -83,7 +91,7 @@ $(call pnr_work,$(1))/$(2).def: pnr-$(1)-$(2)
 	$(PNR_EXE) -exit -no_init $(call pnr_work,$(1))/write_$(2)_def.tcl > $(call pnr_work,$(1))/write_$(2)_def.log 2>&1
 endef
 
-$(foreach level,$(PNR_LEVELS),$(foreach stage,floorplan place final,$(eval $(call pnr_def_rule,$(level),$(stage)))))
+$(foreach level,$(PNR_LEVELS),$(foreach stage,floorplan place grt final,$(eval $(call pnr_def_rule,$(level),$(stage)))))
 
 # Netlist of a stage, for equivalence with the RTL
 define pnr_netlist_rule
@@ -140,4 +148,48 @@ pnr-$(1)-views: pnr-$(1)-final
 	  $(call pnr_results,$(1))/$(1).lef $(PNR_BUILD)/$(1)/views/
 endef
 
-$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_level_rules,$(level))))
+
+# Top: floorplan check, track use around the keep-out, and the picture
+pnr_top_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/$(level)/views/$(level).lef)
+
+.PHONY: pnr-rfu_top-check pnr-rfu_top-congestion pnr-rfu_top-image
+
+pnr-rfu_top-check: $(call pnr_work,rfu_top)/place.def
+	python3 $(PNR_ROOT)/flow/rfu_top/check_top.py $< $(pnr_top_lefs) > $(call pnr_work,rfu_top)/check_top.log; \
+	  status=$$?; cat $(call pnr_work,rfu_top)/check_top.log; exit $$status
+
+pnr-rfu_top-congestion: $(call pnr_work,rfu_top)/grt.def
+	python3 $(PNR_ROOT)/flow/rfu_top/congestion_map.py $< $(call pnr_results,rfu_top)/route.guide $(pnr_top_lefs) \
+	  --png $(call pnr_work,rfu_top)/congestion.png > $(call pnr_work,rfu_top)/congestion_keepout.txt
+	python3 $(PNR_ROOT)/flow/rfu_top/congestion_map.py $< $(call pnr_results,rfu_top)/route.guide $(pnr_top_lefs) \
+	  --png $(call pnr_work,rfu_top)/congestion_keepout.png --window 60 60 140 140 --scale 4 > /dev/null
+	cat $(call pnr_work,rfu_top)/congestion_keepout.txt
+
+pnr-rfu_top-image: $(call pnr_work,rfu_top)/final.def
+	cd $(call pnr_work,rfu_top) && QT_QPA_PLATFORM=offscreen DEF=final.def IMAGE=layout_full.png \
+	  PARTITION_LEFS="$(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/$(level)/views/$(level).lef)" \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui $(PNR_ROOT)/flow/rfu_top/layout_image.tcl > layout_image.log 2>&1
+	convert $(call pnr_work,rfu_top)/layout_full.png -resize 480x480 $(call pnr_work,rfu_top)/layout.png
+	test -s $(call pnr_work,rfu_top)/layout.png
+
+# Typical views of the partitions for the top's typical corner, written from
+# their final databases into the top's own folder
+pnr_macros_rfu_bank := fakeregfile_128x64 fakeram_256x64
+pnr_macros_rfu_frontend := fakeram_256x128
+
+define pnr_typical_view_rule
+$(PNR_BUILD)/rfu_top/views/$(1)_typical.lib: $(call pnr_results,$(1))/6_final.odb $(call pnr_results,$(1))/6_views.sdc \
+  $(call pnr_results,$(1))/6_final.spef $(PNR_ROOT)/flow/rfu_top/typical_views.tcl
+	mkdir -p $(PNR_BUILD)/rfu_top/views
+	LEVEL=$(1) PARTITION_RESULTS=$(call pnr_results,$(1)) PARTITION_MACROS="$(pnr_macros_$(1))" VIEW=$$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_EXE) -exit -no_init $(PNR_ROOT)/flow/rfu_top/typical_views.tcl > $(PNR_BUILD)/rfu_top/views/$(1)_typical.log 2>&1
+	test -s $$@
+endef
+
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_typical_view_rule,$(level))))
+
+.PHONY: pnr-rfu_top-typical-views
+pnr-rfu_top-typical-views: $(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/rfu_top/views/$(level)_typical.lib)
