@@ -36,3 +36,14 @@ set_input_delay {*}$outside -max 400 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 500 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
+
+# Scan enable only changes while the clock runs at the shift rate, and it
+# reaches every scan flop and partition of the die, so its tree alone takes
+# more than the 600 ps that the 400 ps budget leaves at 1 GHz. The shift
+# mode's budget (2000 ps of a 10 ns cycle) is applied here as ten cycles of
+# clk, with hold kept at the launching edge, so that repair builds the tree for
+# shift and still fixes its hold.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$outside -max 2000 $scan_enable
+set_multicycle_path -setup 10 -from $scan_enable
+set_multicycle_path -hold 9 -from $scan_enable

@@ -13,3 +13,9 @@ bank-signoff-1,rfu_bank,final,0.0308,0,0.0109,5 tracks,0,4672,whole sign-off of 
 bank-signoff-2,rfu_bank,final,0.0700,0,0.0111,5 tracks,0,4650,whole sign-off after M5 straps over the macros and a scan_out buffer, passed
 frontend-signoff-1,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,whole sign-off of the routed front end, failed only on the reserved descriptor bits 383:300 unread
 frontend-signoff-2,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,whole sign-off with the reserved descriptor bits listed as unread, passed
+top-1,rfu_top,place,0.0125,0,0.0100,,,,placement on the partitions' final views; ideal clocks; floorplan check passes
+top-1,rfu_top,cts,0.0575,0,0.0024,,,,tree balanced to the views' insertion; top branch delayed by three BUFx2 for desc_* hold into the front end
+top-1,rfu_top,grt,0.0636,0,0.0022,0,,,no overflow; 87% at the busiest spot by the east result registers
+top-1,rfu_top,final,0.1081,0,0.0024,,0,1470.1,routed M2 to M7 with fill; front end on the M6 track grid and M6 straps kept clear of its pins
+top-1,rfu_top,signoff,0.1108,0,0.0035,0,107,1448.1,whole sign-off FAIL on M7.W.2 (0.96 um M7 straps) and record; IR 2.41%; other misses pending
+top-1b,rfu_top,final,0.0914,0,0.0061,0,,1448.1,M7 straps back to 0.544 um on 5.4 um; signoff --only power ir routing slack grid; IR 2.69% VDD; deck not rerun

@@ -29,6 +29,11 @@ export ADDITIONAL_LIBS += $(FRONTEND_VIEWS)/rfu_frontend_slow.lib $(BANK_VIEWS)/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FRONTEND_VIEWS)/rfu_frontend_slow.lib $(BANK_VIEWS)/rfu_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FRONTEND_VIEWS)/rfu_frontend_fast.lib $(BANK_VIEWS)/rfu_bank_fast.lib
 
+# Partition layouts, merged into the top's GDS
+export ADDITIONAL_GDS = $(BUILD)/rfu_frontend/pnr/results/asap7/rfu_frontend/base/6_final.gds \
+  $(BUILD)/rfu_bank/pnr/results/asap7/rfu_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # Floorplan
 # The die is 3:2 and as tall as the front end with a 1.08 um margin on each side.
 export DIE_AREA = 0 0 299.700 199.800
@@ -57,6 +62,11 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
+
+# Top chains 1 and 0 take the corridor's flops. Bits 13 to 2 belong to the
+# partitions and are wired in the RTL.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 1
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/vt_plan.tcl
 export SLVT_LIMIT_PCT = 30
 
@@ -66,7 +76,8 @@ export DONT_BUFFER_PORTS = 1
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export TOP_CLOCK_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -44,7 +44,19 @@ if {$frontend_height > $core_uy - $core_ly} {
   utl::error FLW 702 "The front end ($frontend_height um) is taller than the core."
 }
 set frontend_y [expr {($core_ly + $core_uy - $frontend_height) / 2.0}]
-place_macro -macro_name u_frontend -location [list $core_lx $frontend_y] -orientation R0
+
+# The front end's pins sit on its own M6 tracks, which are the platform's, so
+# they only meet our tracks when it stands on a whole number of M6 pitches.
+# Off the grid, every wire to them jogs and breaks spacing to its blockage.
+# That puts its foot 56 nm below the core, which place_macro refuses, so it is
+# placed directly.
+set m6_tracks [$block findTrackGrid [$tech findLayer M6]]
+lassign [lrange [$m6_tracks getGridY] 0 1] first_track second_track
+set m6_pitch [expr {$second_track - $first_track}]
+set frontend_y [expr {int(floor($frontend_y * $dbu / $m6_pitch)) * $m6_pitch}]
+$frontend setOrient R0
+$frontend setLocation [expr {round($core_lx * $dbu)}] $frontend_y
+$frontend setPlacementStatus FIRM
 set frontend_ux [microns [[$frontend getBBox] xMax]]
 if {$frontend_ux > $keepout_lx - $::env(MONITOR_KEEPOUT_MARGIN)} {
   utl::error FLW 703 [format "The front end ends at %.2f um, less than %.1f um west of the keep-out at %.2f um." \

@@ -10,3 +10,13 @@ proc monitor_keepout {} {
   return [list [expr {round($cx - $half)}] [expr {round($cy - $half)}] \
     [expr {round($cx + $half)}] [expr {round($cy + $half)}]]
 }
+
+# Rowless corridor between the front end's east edge and the keep-out
+proc corridor_mouth {} {
+  set block [ord::get_db_block]
+  lassign [monitor_keepout] x0 y0 x1 y1
+  set frontend [[$block findInst u_frontend] getBBox]
+  set south [[$block findInst u_bank2] getBBox]
+  set north [[$block findInst u_bank0] getBBox]
+  return [list [$frontend xMax] [$south yMax] $x0 [$north yMin]]
+}

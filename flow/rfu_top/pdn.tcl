@@ -5,10 +5,14 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep M6 straps off the keep-out, so that all its M6 tracks carry the buses.
-# The grid avoids obstructions, and this one is removed again after the grid.
+# Keep M6 straps off the keep-out, so that all its M6 tracks carry the buses,
+# and off the rowless strip west of it, where their ends would stand in front
+# of the front end's M6 pins. The grid avoids obstructions, and these are
+# removed again after the grid.
 source [file join [file dirname [info script]] keepout.tcl]
-odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M6] {*}[monitor_keepout]
+foreach box [list [monitor_keepout] [corridor_mouth]] {
+  odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M6] {*}$box
+}
 
 # Corridor rails and straps
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -18,9 +22,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Upper mesh over the whole die
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+# The partitions draw about 230 mW through it, so M8 and M9 take straps of
+# their widest (2 um, at the 1 um spacing that this width needs) and M7
+# doubles its straps over the partitions' M6 pins. M7 straps stay under the
+# deck's 0.64 um width limit (M7.W.2).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
 # Via spacing on V6 and V8 is set by the cut pitch, because the default
 # arrays break the deck's cut spacing there.

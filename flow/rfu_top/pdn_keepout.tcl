@@ -1,10 +1,10 @@
-# Free M6 over the keep-out again once the grid is built
+# Free M6 over the keep-out and west of it again once the grid is built
 
 source [file join [file dirname [info script]] keepout.tcl]
-set keepout [monitor_keepout]
+set boxes [list [monitor_keepout] [corridor_mouth]]
 foreach obstruction [[ord::get_db_block] getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] == "M6" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] == $keepout} {
+  if {[[$box getTechLayer] getName] == "M6" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
     odb::dbObstruction_destroy $obstruction
   }
 }
