@@ -9,10 +9,10 @@ trial-1,rfu_frontend,final,0.0397,0,0.0055,47 tracks,0,7034,trial through routin
 trial-1,rfu_top,place,-0.0388,-0.0388,0.0080,,,,trial placement on interim partition abstracts; only miss scan_en into u_frontend
 trial-1,rfu_top,grt,-0.0778,-0.3345,-0.0456,0,,,global route on interim abstracts; no overflow around the keep-out
 bench-2,rfu_top,bench,,,,,,,bench after the survivor tests; coverage 616/616 lines and 207/207 branches; mutants 27/30 and 18/20
-bank-signoff-1,rfu_bank,final,0.0308,0,0.0109,5 tracks,0,4672,whole sign-off of the first routed bank, failed on static drop at the register files (1.27%) and an unbuffered scan_out
-bank-signoff-2,rfu_bank,final,0.0700,0,0.0111,5 tracks,0,4650,whole sign-off after M5 straps over the macros and a scan_out buffer, passed
-frontend-signoff-1,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,whole sign-off of the routed front end, failed only on the reserved descriptor bits 383:300 unread
-frontend-signoff-2,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,whole sign-off with the reserved descriptor bits listed as unread, passed
+bank-signoff-1,rfu_bank,final,0.0308,0,0.0109,5 tracks,0,4672,"whole sign-off of the first routed bank, failed on static drop at the register files (1.27%) and an unbuffered scan_out"
+bank-signoff-2,rfu_bank,final,0.0700,0,0.0111,5 tracks,0,4650,"whole sign-off after M5 straps over the macros and a scan_out buffer, passed"
+frontend-signoff-1,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,"whole sign-off of the routed front end, failed only on the reserved descriptor bits 383:300 unread"
+frontend-signoff-2,rfu_frontend,final,0.1243,0,0.0102,82 tracks,0,7059,"whole sign-off with the reserved descriptor bits listed as unread, passed"
 top-1,rfu_top,place,0.0125,0,0.0100,,,,placement on the partitions' final views; ideal clocks; floorplan check passes
 top-1,rfu_top,cts,0.0575,0,0.0024,,,,tree balanced to the views' insertion; top branch delayed by three BUFx2 for desc_* hold into the front end
 top-1,rfu_top,grt,0.0636,0,0.0022,0,,,no overflow; 87% at the busiest spot by the east result registers
