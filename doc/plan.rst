@@ -328,3 +328,14 @@ Every partition port therefore gets 600 ps of input or output delay (minimum
 to the east banks (about 250 ps), stays inside the top with the whole cycle.
 In shift every partition port gets 2,500 ps: the top's 2,000 ps at the chip's
 pins and 500 ps for its own wires.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Top RTL: leave the partitions' tied status
+bit 2 and slot-0 conflict flag out of the top's registers" (be161e8). Both
+partitions had passed a whole sign-off on the RTL before it, which that
+commit leaves unchanged, and the top's first whole sign-off asked for that
+change. From here an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
+
