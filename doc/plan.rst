@@ -105,8 +105,10 @@ of B3. So a forwarded access sees exactly what a read of memory would give,
 and the ECC result of the stale word read from memory is ignored whenever a
 forward is taken.
 
-Every copy of an age steps at an epoch boundary: the array, the two read
-copies in B1 and B2, and the four update copies in B3 to B6. The age read in
+The age read is split over two cycles: B1 registers the 64 age bits of the
+32-bucket group that the index selects, and the final 32-way select runs
+ahead of B2. Every copy of an age steps at an epoch boundary: the array, the
+two read copies in B1 and B2, and the four update copies in B3 to B6. The age read in
 B0 is therefore still right in B3, even when a boundary falls between.
 
 Pipeline model
