@@ -19,3 +19,6 @@ top-1,rfu_top,grt,0.0636,0,0.0022,0,,,no overflow; 87% at the busiest spot by th
 top-1,rfu_top,final,0.1081,0,0.0024,,0,1470.1,routed M2 to M7 with fill; front end on the M6 track grid and M6 straps kept clear of its pins
 top-1,rfu_top,signoff,0.1108,0,0.0035,0,107,1448.1,whole sign-off FAIL on M7.W.2 (0.96 um M7 straps) and record; IR 2.41%; other misses pending
 top-1b,rfu_top,final,0.0914,0,0.0061,0,,1448.1,M7 straps back to 0.544 um on 5.4 um; signoff --only power ir routing slack grid; IR 2.69% VDD; deck not rerun
+top-2,rfu_bank,signoff,0.0700,0,0.0111,,0,4650,rebuilt from synthesis; whole sign-off PASS on the GDS that the top merges
+top-2,rfu_frontend,signoff,0.1243,0,0.0102,,0,7059,rebuilt from synthesis; whole sign-off PASS on the GDS that the top merges
+top-2,rfu_top,signoff,0.1097,0,0.0096,0,0,59880,"whole sign-off after the RTL change for the tied bits; open: IR drop 2.69%, descriptor port buffers; flat FF hold -1.1 ps on desc_data"
