@@ -57,7 +57,8 @@ pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Content of everything a stage reads, hashed: dates never trigger a rerun
 pnr_inputs = $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/tools/pnr.mk \
   $(addprefix $(PNR_ROOT)/flow/scripts/,$(pnr_hooks_$(2))) \
-  $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1).*.sdc)) \
+  $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1).*.sdc) \
+  $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1))) \
   $(pnr_inputs_$(1)) $(pnr_inputs_$(1)_$(2))
 
 # The top also reads its own hooks and the partitions' views at every stage,
