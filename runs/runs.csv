@@ -22,3 +22,6 @@ top-1b,rfu_top,final,0.0914,0,0.0061,0,,1448.1,M7 straps back to 0.544 um on 5.4
 top-2,rfu_bank,signoff,0.0700,0,0.0111,,0,4650,rebuilt from synthesis; whole sign-off PASS on the GDS that the top merges
 top-2,rfu_frontend,signoff,0.1243,0,0.0102,,0,7059,rebuilt from synthesis; whole sign-off PASS on the GDS that the top merges
 top-2,rfu_top,signoff,0.1097,0,0.0096,0,0,59880,"whole sign-off after the RTL change for the tied bits; open: IR drop 2.69%, descriptor port buffers; flat FF hold -1.1 ps on desc_data"
+top-3,rfu_bank,signoff,0.0700,0,0.0111,,0,4650,rebuilt by the make include's change; whole sign-off PASS
+top-3,rfu_frontend,signoff,0.0061,0,0.0061,,0,7157,descriptor minimum input delay -60 ps; whole sign-off PASS
+top-3,rfu_top,signoff,0.0880,0,0.0104,0,0,59880,"whole sign-off OPEN (IR drop 2.69%, descriptor port buffers); flat FF hold -3.7 ps from scan_in[0]"

@@ -19,31 +19,31 @@ rfu_frontend,bench_descriptors_per_cycle,1
 rfu_frontend,bench_latency_cycles,16
 rfu_frontend,bench_latency_spread_cycles,0
 rfu_frontend,bench_lookups_per_cycle,4
-rfu_frontend,cell_area_um2,1359.32
+rfu_frontend,cell_area_um2,1456.66
 rfu_frontend,core_area_um2,12561.5
 rfu_frontend,die_area_um2,13127.2
 rfu_frontend,excepted_endpoints,0
 rfu_frontend,exceptions,2
-rfu_frontend,hold_slack_ns,0.010168
+rfu_frontend,hold_slack_ns,0.006099
 rfu_frontend,period_ns,1
-rfu_frontend,power_mw,29.5585
-rfu_frontend,setup_slack_ns,0.12427
+rfu_frontend,power_mw,29.828
+rfu_frontend,setup_slack_ns,0.006116
 rfu_frontend,synth_cells,6204
 rfu_frontend,timed_endpoints,7618
-rfu_frontend,wire_length_um,127494
+rfu_frontend,wire_length_um,129858
 rfu_top,bench_descriptors_per_cycle,1
 rfu_top,bench_latency_cycles,16
 rfu_top,bench_latency_spread_cycles,0
 rfu_top,bench_lookups_per_cycle,4
-rfu_top,cell_area_um2,1447.49
+rfu_top,cell_area_um2,1504.93
 rfu_top,core_area_um2,12122.3
 rfu_top,die_area_um2,59880.1
 rfu_top,excepted_endpoints,0
 rfu_top,exceptions,2
-rfu_top,hold_slack_ns,0.009599
+rfu_top,hold_slack_ns,0.010391
 rfu_top,period_ns,1
-rfu_top,power_mw,238.784
-rfu_top,setup_slack_ns,0.109677
+rfu_top,power_mw,239.284
+rfu_top,setup_slack_ns,0.08802
 rfu_top,synth_cells,5410
 rfu_top,timed_endpoints,11168
-rfu_top,wire_length_um,106852
+rfu_top,wire_length_um,108105
