@@ -471,6 +471,8 @@ Drain interval or control written      A lookup in the next cycle uses the new
 Two destinations of one group in one   The lowest slot is looked up, the others
 bank                                   return ``conflict``.
 Counter read after events              Counts every event of earlier descriptors.
+List or member write whose cycle is a  The write never happens (see Scan).
+shift cycle
 =====================================  ==========================================
 
 Reset
@@ -524,3 +526,25 @@ Scan
 writes or reads a memory, and the clock gates are open. The chains invert
 (each scan cell gives its complement), so a pattern comes out inverted for an
 odd number of cells.
+
+A shift leaves every flip-flop holding part of the shifted pattern, so the
+unit must be reset before it is used again. ``rst_n`` goes low in the cycle
+after ``scan_en`` falls and stays low for at least 3 cycles, and
+``desc_valid`` stays low from the first shift cycle until then. The reset
+rules above apply from there, with ``f`` the first cycle after the shift.
+``result_valid`` and ``result_data`` are not defined from the first shift
+cycle up to cycle ``f + 2``.
+
+Descriptors in flight when ``scan_en`` rises give no result. A write to the
+replication list or the member table among them takes effect if its cycle
+(timing table) comes before the shift, and never happens if its cycle is a
+shift cycle, because the memory is not enabled then. Anything else that they
+would have written must be treated as unknown, as after a reset.
+
+Note that the shifted pattern itself acts in each level until the reset
+reaches it, and it can write any memory there. After a shift through the
+chains, software must therefore treat every memory as unknown and restore it
+as after power-up. Before the chains are stitched (in the RTL and the
+synthesized netlist) the flip-flops keep their own values through a shift, so
+there the memories keep every entry that the descriptors in flight did not
+write.
