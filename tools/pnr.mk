@@ -160,7 +160,11 @@ pnr_top_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 pnr-rfu_top-check: $(call pnr_work,rfu_top)/place.def
 	python3 $(PNR_ROOT)/flow/rfu_top/check_top.py $< $(pnr_top_lefs) > $(call pnr_work,rfu_top)/check_top.log; \
-	  status=$$?; cat $(call pnr_work,rfu_top)/check_top.log; exit $$status
+	  status=$$?; cat $(call pnr_work,rfu_top)/check_top.log; \
+	  $(OPENROAD_VIEWER) -exit -no_splash -python $(PNR_ROOT)/flow/check_floorplan.py \
+	    --level rfu_top --config $(PNR_ROOT)/flow/rfu_top/config.mk --placed $< \
+	    $(foreach level,$(PNR_PARTITIONS),--lef $(PNR_BUILD)/$(level)/views/$(level).lef) || status=1; \
+	  exit $$status
 
 pnr-rfu_top-congestion: $(call pnr_work,rfu_top)/grt.def
 	python3 $(PNR_ROOT)/flow/rfu_top/congestion_map.py $< $(call pnr_results,rfu_top)/route.guide $(pnr_top_lefs) \

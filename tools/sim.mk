@@ -16,3 +16,35 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 	poppy sim -f $< --top rfu_tb --seed 1 --threads 2 +test=$* > build/sim/$*.log 2>&1 || { tail -20 build/sim/$*.log; exit 1; }
 	@tail -1 build/sim/$*.log | grep -qx 'BENCH PASS' || { echo "sim-$*: no BENCH PASS"; tail -20 build/sim/$*.log; exit 1; }
 	@echo "sim-$*: BENCH PASS"
+
+# Sustained workload on the final netlists of all three levels, the top with
+# the partitions' own netlists under it. WORKLOAD_ON=rtl runs the same bench
+# on the RTL. The log passes with BENCH PASS and four BANK lines whose
+# latencies are all one value of at most 16 cycles.
+WORKLOAD_ON ?= final
+WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)
+WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log
+WORKLOAD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+WORKLOAD_MODELS := $(addprefix rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
+workload_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v) build/$(1)/pnr/results/asap7/$(1)/base/6_final.v)
+
+.PHONY: workload-log
+workload-log: build/sim/files.f
+	@mkdir -p $(WORKLOAD_DIR)
+ifeq ($(WORKLOAD_ON),rtl)
+	cp build/sim/files.f $(WORKLOAD_DIR)/files.f
+else
+	python3 -c "import sys; sys.path.insert(0, 'signoff/own'); from netlist import cell_models; \
+	  print('\n'.join('-v ' + path for path in cell_models('$(WORKLOAD_CELLS)', '$(WORKLOAD_DIR)/cells_other_vt.v')))" \
+	  > $(WORKLOAD_DIR)/files.f
+	printf '%s\n' $(WORKLOAD_MODELS) $(foreach level,rfu_top rfu_frontend rfu_bank,$(call workload_netlist,$(level))) \
+	  tb/rfu_tb.sv >> $(WORKLOAD_DIR)/files.f
+endif
+	poppy sim -nospecify --timescale 1ns/1ps -f $(WORKLOAD_DIR)/files.f --top rfu_tb --seed 1 --threads 2 \
+	  +test=workload > $(WORKLOAD_LOG) 2>&1 || { tail -20 $(WORKLOAD_LOG); exit 1; }
+	@grep -E '^(FIGURE|BANK) ' $(WORKLOAD_LOG)
+	@awk '/^BANK / { banks++; if ($$4 == 0 || $$6 != $$8 || $$6 > 16) bad++; seen[$$6] = 1 } \
+	  /^BENCH PASS$$/ { pass = 1 } \
+	  END { for (value in seen) values++; \
+	        if (!pass || banks != 4 || bad || values != 1) { print "workload-log: FAIL"; exit 1 } \
+	        print "workload-log: PASS" }' $(WORKLOAD_LOG)
