@@ -6,10 +6,12 @@ SIGNOFF_JOBS ?= 4
 .PHONY: all ci bench mutants coverage early equiv-placed-rfu_bank check-floorplan signoff model help
 all: bench synth
 
+include tools/toolset.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/handoff.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -38,11 +40,27 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+ci: toolset bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
 
-# Whole sign-off of every level, partitions first
-signoff:
-	signoff run signoff/rfu_bank.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/rfu_frontend.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/rfu_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+# Whole sign-off of every level from synthesis: layouts, views, typical views
+# and the merged GDS first, then the partitions' runs, the top's run (which
+# reads the partitions' reports) and the own checks. SIGNOFF_ARGS = --record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_ARGS ?=
+signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
+  pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def
+
+.PHONY: signoff-inputs
+signoff-inputs: $(signoff_inputs)
+
+signoff: signoff-inputs
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
+	for level in $(LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; done; \
+	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
+	exit $$status

@@ -14,6 +14,14 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_FRONTEND
 }
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+
+# Path report, when asked for. An old one is removed first, so that a session
+# that stops early leaves none.
+if {[info exists ::env(FLAT_REPORT_DIR)] && $::env(FLAT_REPORT_DIR) ne ""} {
+  set report [file join $::env(FLAT_REPORT_DIR) $mode.$corner.rpt]
+  file delete $report
+}
+
 set sdc constraints/rfu_top.$mode.sdc
 foreach file [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_FRONTEND_NETLIST) \
                 $::env(FLAT_FRONTEND_SPEF) $::env(FLAT_BANK_NETLIST) $::env(FLAT_BANK_SPEF)] {
@@ -100,6 +108,20 @@ if {[llength $missing] > 0} {
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 
+# Ten worst paths of each group for the report
+if {[info exists report]} {
+  set channel [open $report w]
+  puts $channel "Flat timing of rfu_top, mode $mode, corner $corner (ps)"
+  foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_FRONTEND_NETLIST FLAT_FRONTEND_SPEF FLAT_BANK_NETLIST FLAT_BANK_SPEF} {
+    puts $channel "$name $::env($name)"
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 foreach value [list $setup $hold] {
@@ -108,4 +130,9 @@ foreach value [list $setup $hold] {
 set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
 puts [format "flat-timing %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps: %s" \
   $mode $corner $setup $hold $verdict]
+if {[info exists report]} {
+  set channel [open $report a]
+  puts $channel [format "\nWorst setup slack %.1f ps, worst hold slack %.1f ps: %s" $setup $hold $verdict]
+  close $channel
+}
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
