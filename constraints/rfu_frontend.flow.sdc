@@ -39,10 +39,11 @@ set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Descriptor hold margin
-# The descriptor comes straight from the top's pins, timed against the mean
-# clock arrival of the whole chip, and the front end's registers are clocked
-# about 45 ps after that mean (flat timing, run top-2). The front end keeps
-# that margin itself, since the top has no room for hold buffers there.
-set_input_delay {*}$outside -min -60 [get_ports desc_*]
+# The descriptor is timed against the mean clock arrival of the whole chip,
+# and the front end's registers are clocked about 45 ps after that mean (flat
+# timing, run top-2). The top's port buffers carry most of that offset, since
+# its repair sees this partition's hold arcs, and the front end keeps 20 ps of
+# it, so that neither level closes on a few picoseconds.
+set_input_delay {*}$outside -min -20 [get_ports desc_*]
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs

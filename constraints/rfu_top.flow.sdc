@@ -37,6 +37,14 @@ set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 500 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
+# Hold margin at the inputs
+# Repair here takes every input as arriving 20 ps early. The front end's
+# descriptor budget counts from its own registers' mean arrival and flat
+# timing from the whole chip's, and both can sit up to about 35 ps from the
+# top's own reference, so the margin keeps those checks from closing on the
+# few picoseconds that the repair overshoots.
+set_input_delay {*}$outside -min -20 [concat $descriptor $other_inputs]
+
 # Scan enable only changes while the clock runs at the shift rate, and it
 # reaches every scan flop and partition of the die, so its tree alone takes
 # more than the 600 ps that the 400 ps budget leaves at 1 GHz. The shift

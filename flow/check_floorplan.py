@@ -38,6 +38,7 @@ TARGETS = {
         "top_layer": "M7",
         "keepout_size": 25.0,
         "keepout_x_share": 0.3,
+        "keepout_margin": 2.0,
         "keepout_free_layers": ["M1", "M2", "M3", "M4", "M5"],
     },
 }
@@ -283,6 +284,52 @@ def keepout(block, targets):
     check(placement, "keep-out has a placement blockage")
 
 
+def outline(block, targets):
+    die = block.getDieArea()
+    ratio = die.dx() / die.dy()
+    check(abs(ratio - 1.5) < 1e-3, f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, "
+          f"ratio {ratio:.4f} (target 3:2)")
+    frontend = block.findInst("u_frontend").getBBox()
+    keepout_lx = die.xMin() + targets["keepout_x_share"] * die.dx() - targets["keepout_size"] * block.getDbUnitsPerMicron() / 2
+    gap = microns(block, keepout_lx - frontend.xMax())
+    check(gap >= targets["keepout_margin"], f"front end ends {gap:.2f} um west of the keep-out "
+          f"(at least {targets['keepout_margin']:.1f})")
+
+
+def port_buffer_strip(block, config):
+    """Every descriptor port drives one buffer of the top, placed in the strip west of the front end,
+    and every row of the strip holds a tap."""
+    core = block.getCoreArea()
+    frontend = block.findInst("u_frontend").getBBox()
+    strip = (core.xMin(), core.yMin(), frontend.xMin(), core.yMax())
+    width = microns(block, strip[2] - strip[0])
+    check(abs(width - float(config.get("PORT_BUFFER_STRIP", "0"))) < 1e-3,
+          f"port buffer strip {width:.3f} um wide, PORT_BUFFER_STRIP {config.get('PORT_BUFFER_STRIP')}")
+
+    def inside(box):
+        return box.xMin() >= strip[0] and box.xMax() <= strip[2] and box.yMin() >= strip[1] and box.yMax() <= strip[3]
+
+    ports = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("desc_")]
+    unbuffered = []
+    for bterm in ports:
+        net = bterm.getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+        if len(loads) != 1 or loads[0].getInst().getMaster().isBlock() \
+                or not loads[0].getInst().getMaster().getName().startswith("BUF") or not inside(loads[0].getInst().getBBox()):
+            unbuffered.append(bterm.getName())
+    check(ports and not unbuffered, f"{len(ports) - len(unbuffered)} of {len(ports)} descriptor ports drive one buffer "
+          "in the strip and nothing else" + (f", not {unbuffered[:3]}" if unbuffered else ""))
+
+    rows = [row for row in block.getRows() if inside(row.getBBox())]
+    taps = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("TAPCELL") and inside(inst.getBBox()):
+            taps[inst.getBBox().yMin()] = taps.get(inst.getBBox().yMin(), 0) + 1
+    untapped = [row.getName() for row in rows if row.getBBox().yMin() not in taps]
+    check(rows and not untapped, f"{len(rows)} rows in the strip, {len(rows) - len(untapped)} with a tap"
+          + (f", none in {untapped[:3]}" if untapped else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -296,7 +343,9 @@ def main():
 
     if args.level == "rfu_top":
         block = load(args.placed, args.lef)
+        outline(block, targets)
         keepout(block, targets)
+        port_buffer_strip(block, config)
         routing(config, targets["top_layer"])
     else:
         if not args.floorplan:

@@ -148,9 +148,6 @@ sources.VSS = [
   ["M9", 286.08, 182.0], ["M9", 292.08, 168.0], ["M9", 292.08, 175.0], ["M9", 292.08, 182.0],
 ]
 
-# The bank's sign-off ran on an earlier build of the same layout, so its
-# power is given here as that run's figure (50.95 mW) and not left out.
-macro_mw.rfu_bank = 50.95
 
 # Reserved result bits, 0 by the result layout of the specification
 [[allow]]

@@ -29,6 +29,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# The bank draws about 51 mW, and the top feeds each M6 supply pin from the M7
+# straps above it. Pins of 0.576 um (twice the front end's) halve the run
+# along each pin to the top's vias and take twice the cuts a via.
+export PDN_M6_WIDTH = 0.576
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

@@ -158,8 +158,10 @@ def main():
     keepout = (keepout_cx - KEEPOUT_SIZE / 2, keepout_cy - KEEPOUT_SIZE / 2,
                keepout_cx + KEEPOUT_SIZE / 2, keepout_cy + KEEPOUT_SIZE / 2)
 
-    rows.add("front end on the west edge", f"x {frontend[0] - die_lx:.2f} um", f"<= {EDGE_TOLERANCE} um",
-             frontend[0] - die_lx <= EDGE_TOLERANCE)
+    core_lx, core_ly, core_ux, core_uy = (float(v) for v in settings["CORE_AREA"].split())
+    strip_width = float(settings["PORT_BUFFER_STRIP"])
+    rows.add("front end east of the port buffer strip", f"x {frontend[0] - die_lx:.2f} um",
+             f"{core_lx + strip_width:.2f} um", abs(frontend[0] - die_lx - core_lx - strip_width) <= 1e-3)
     rows.add("front end full height", f"{frontend[3] - frontend[1]:.2f} of {height:.2f} um",
              f"within {2 * EDGE_TOLERANCE} um",
              frontend[1] - die_ly <= EDGE_TOLERANCE and die_uy - frontend[3] <= EDGE_TOLERANCE)
@@ -214,13 +216,15 @@ def main():
     low = [layer for layer, box in layout["supply"] if layer in LOW_LAYERS and overlaps(box, keepout)]
     rows.add("supply wires below M6 in the keep-out", str(len(low)), "0", not low)
 
-    # Top logic in the corridor
+    # Top logic in the corridor and the port buffer strip
+    strip = (core_lx, core_ly, frontend[0], core_uy)
     partition_masters = {components[n]["master"] for n in names}
     outside = [n for n, c in components.items() if c["master"] not in partition_masters and c["at"]
-               and c["master"] in sizes and not inside(box_of(c, sizes), corridor)]
+               and c["master"] in sizes and not inside(box_of(c, sizes), corridor)
+               and not inside(box_of(c, sizes), strip)]
     unplaced = [n for n, c in components.items() if c["at"] is None]
-    rows.add("cells outside the corridor", str(len(outside)) + (f" ({outside[0]})" if outside else ""), "0",
-             not outside)
+    rows.add("cells outside the corridor and strip", str(len(outside)) + (f" ({outside[0]})" if outside else ""),
+             "0", not outside)
     rows.add("unplaced cells", str(len(unplaced)), "0", not unplaced)
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
     rows.add("masters without a LEF", str(len(unknown)) + (f" ({unknown[0]})" if unknown else ""), "0", not unknown)

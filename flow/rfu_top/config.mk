@@ -35,9 +35,12 @@ export ADDITIONAL_GDS = $(BUILD)/rfu_frontend/pnr/results/asap7/rfu_frontend/bas
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The die is 3:2 and as tall as the front end with a 1.08 um margin on each side.
-export DIE_AREA = 0 0 299.700 199.800
-export CORE_AREA = 1.080 1.080 298.620 198.720
+# The die is 3:2 on the placement grid (746 rows of 0.27 um tall, 5,595 sites of
+# 0.054 um wide) and leaves the front end 0.81 um above and below, and a strip
+# for the descriptor's port buffers west of it.
+export DIE_AREA = 0 0 302.130 201.420
+export CORE_AREA = 1.080 1.080 301.050 200.340
+export PORT_BUFFER_STRIP = 5.4
 export MONITOR_KEEPOUT_SIZE = 25
 export MONITOR_KEEPOUT_X = 0.3
 export MONITOR_KEEPOUT_MARGIN = 2
@@ -59,8 +62,13 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_keepout.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export IO_PLACER_H = M4 M6
+# Horizontal pins on M4, which carries no strap, so that a descriptor pin never
+# faces an M6 strap of the buffer strip.
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The 31 clock, reset and scan pins share a 3 um channel, which holds them
+# only on every M5 track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.55
 
 # Top chains 1 and 0 take the corridor's flops. Bits 13 to 2 belong to the
@@ -70,14 +78,9 @@ export SCAN_CHAINS = 0 1
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/vt_plan.tcl
 export SLVT_LIMIT_PCT = 30
 
-# The descriptor pins face the front end's own pins across a micron of wire,
-# and buffers there could only stand in the corridor, far from both.
-export DONT_BUFFER_PORTS = 1
-
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
-export TOP_CLOCK_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

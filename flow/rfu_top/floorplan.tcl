@@ -39,7 +39,8 @@ set keepout_ly [microns $y0]
 set keepout_ux [microns $x1]
 set keepout_uy [microns $y1]
 
-# Front end, full height on the west edge
+# Front end, full height, east of the strip of descriptor port buffers
+set strip_ux [expr {$core_lx + $::env(PORT_BUFFER_STRIP)}]
 if {$frontend_height > $core_uy - $core_ly} {
   utl::error FLW 702 "The front end ($frontend_height um) is taller than the core."
 }
@@ -55,7 +56,7 @@ lassign [lrange [$m6_tracks getGridY] 0 1] first_track second_track
 set m6_pitch [expr {$second_track - $first_track}]
 set frontend_y [expr {int(floor($frontend_y * $dbu / $m6_pitch)) * $m6_pitch}]
 $frontend setOrient R0
-$frontend setLocation [expr {round($core_lx * $dbu)}] $frontend_y
+$frontend setLocation [expr {round($strip_ux * $dbu)}] $frontend_y
 $frontend setPlacementStatus FIRM
 set frontend_ux [microns [[$frontend getBBox] xMax]]
 if {$frontend_ux > $keepout_lx - $::env(MONITOR_KEEPOUT_MARGIN)} {
@@ -95,15 +96,6 @@ if {$keepout_ly < $corridor_ly || $keepout_uy > $corridor_uy} {
 utl::info FLW 707 [format "Corridor %.2f to %.2f um (%.2f um), channels %.2f um, keep-out %.2f %.2f %.2f %.2f." \
   $corridor_ly $corridor_uy $corridor_height $channel $keepout_lx $keepout_ly $keepout_ux $keepout_uy]
 
-# Descriptor nets join the west pins to the front end's pins a micron away.
-# Repair must leave them alone, because a buffer could only stand in the
-# corridor and would drag each net 70 um east and back.
-foreach bterm [$block getBTerms] {
-  if {[string match desc_* [$bterm getName]] && [$bterm getNet] != "NULL"} {
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
-
 # Keep-out: no cells, and no wires below M6
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 foreach name {M1 M2 M3 M4 M5} {
@@ -118,10 +110,12 @@ set row_ly [expr {round($corridor_ly * $dbu)}]
 set row_uy [expr {round($corridor_uy * $dbu)}]
 set shortest [expr {round($::env(CORRIDOR_MIN_ROW) * $dbu)}]
 set pieces {}
+set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]
   set site_width [$site getWidth]
+  lappend strip_rows [list [$box xMin] [$box yMin] [$row getOrient]]
   if {[$box yMin] >= $row_ly && [$box yMax] <= $row_uy} {
     set spans [list [list [expr {max([$box xMin], $row_lx)}] [$box xMax]]]
     if {[$box yMax] > $y0 && [$box yMin] < $y1} {
@@ -138,10 +132,18 @@ foreach row [$block getRows] {
   }
   odb::dbRow_destroy $row
 }
+# Port buffer strip: rows over the core's height, up to the row halo of the
+# front end
+set strip_sites [expr {int(floor(($::env(PORT_BUFFER_STRIP) - $::env(MACRO_ROWS_HALO_X)) * $dbu / $site_width))}]
+foreach row_origin $strip_rows {
+  lassign $row_origin x y orient
+  lappend pieces [list $site $x $y $orient $strip_sites]
+}
+
 set index 0
 foreach piece $pieces {
   lassign $piece site x y orient count
   odb::dbRow_create $block ROW_$index $site $x $y $orient HORIZONTAL $count [$site getWidth]
   incr index
 }
-utl::info FLW 708 "Corridor holds $index rows."
+utl::info FLW 708 "Corridor and port buffer strip hold $index rows."

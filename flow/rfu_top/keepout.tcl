@@ -20,3 +20,16 @@ proc corridor_mouth {} {
   set north [[$block findInst u_bank0] getBBox]
   return [list [$frontend xMax] [$south yMax] $x0 [$north yMin]]
 }
+
+# Bands along the corridor's north and south edges, where the banks' request
+# and response pins are reached from the corridor
+proc corridor_edges {} {
+  set block [ord::get_db_block]
+  set band [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  set frontend [[$block findInst u_frontend] getBBox]
+  set south [[$block findInst u_bank2] getBBox]
+  set north [[$block findInst u_bank0] getBBox]
+  set east [[$block getDieArea] xMax]
+  return [list [list [$frontend xMax] [$south yMax] $east [expr {[$south yMax] + $band}]] \
+    [list [$frontend xMax] [expr {[$north yMin] - $band}] $east [$north yMin]]]
+}

@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # VDD first and last (the offset counts to a strap's centre), so that a bank mirrored about X at the top keeps every
 # supply pin where the unmirrored copy has a pin of the same net.
 set strap_pitch 5.4
-set strap_width 0.288
+set strap_width [expr {[info exists ::env(PDN_M6_WIDTH)] ? $::env(PDN_M6_WIDTH) : 0.288}]
 set core [[ord::get_db_block] getCoreArea]
 set core_height [expr {([$core yMax] - [$core yMin]) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set vdd_straps [expr {int(floor(($core_height - 2.0 - $strap_width) / $strap_pitch)) + 1}]
