@@ -64,3 +64,19 @@ signoff: signoff-inputs
 	for level in $(LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; done; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
 	exit $$status
+
+# Layout pictures in doc/, from the routed layouts of every level
+.PHONY: images
+images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image
+	for level in rfu_bank rfu_frontend; do \
+	  (cd $(PNR_BUILD)/$$level/pnr && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	    DEF=results/asap7/$$level/base/6_final.def IMAGE=layout_final.png \
+	    $(OPENROAD_VIEWER) -exit -no_splash -gui $(CURDIR)/flow/scripts/layout_image.tcl > layout_final.log 2>&1) || exit 1; \
+	  convert $(PNR_BUILD)/$$level/pnr/layout_final.png -resize 480x480 doc/layout_$${level#rfu_}.png || exit 1; \
+	done
+	cp $(PNR_BUILD)/rfu_top/pnr/layout.png doc/layout_top.png
+
+# Placed cells of each level and of the whole unit, from the sign-off runs' DEFs
+.PHONY: cell-counts
+cell-counts:
+	python3 flow/scripts/cell_counts.py $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(level)/layout/final.def)
