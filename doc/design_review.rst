@@ -180,3 +180,21 @@ SRAM-launched stages at SS.
        liveness accesses in B4, list and front-end registers in F1, top
        registers in R1, so every effect is in arrival order.
      - ``config_tables``, ``random_mixed``
+   * - R-7
+     - The first layout joined the 385 descriptor pins to the front end's
+       pins a micron away with no cell of the top between them, so the chip's
+       wire drove a partition pin directly and sign-off's port rule failed on
+       every descriptor bit. The top could not repair the descriptor's hold
+       either, so it delayed its own clock branch by three buffers, which put
+       its registers about 40 ps after the chip's mean clock arrival, and
+       flat timing then missed hold by 3.7 ps from ``scan_in[0]``.
+     - serious
+     - A 5.4 um strip of port buffers, with rows and taps, between the west
+       edge and the front end, which moves 5.4 um east. The die grows to
+       302.13 x 201.42 um (3:2, under the outline goal), the channels shrink
+       to 3 um and the front end still ends 5.24 um west of the keep-out. The
+       top's delayed clock branch is removed, the strip's repair carries the
+       descriptor's hold, and the front end keeps 20 ps of it (minimum input
+       delay -20 ps instead of -60).
+     - Run top-4: the top's floorplan check (strip, taps, one buffer a
+       descriptor port), sign-off's electrical check at the top, flat timing

@@ -223,13 +223,15 @@ flop that its scan flop replaces.
 
 A bank at 54% of 4,128 um2 needs 7,645 um2 of core. Its height is set first,
 at 70.20 um (260 rows, an even count so that the rails of an MX copy match),
-which leaves the top a corridor of 52.9 um. The width follows: a core of
+which leaves the top a corridor of more than 50 um (54.5 um in the die
+below). The width follows: a core of
 108.92 x 70.20 um and a die of 111.08 x 72.36 um. The five macros line the
 north edge (the edge away from the corridor), the member table and then two
 back-to-back pairs of register files, with 14.9 to 22.6 um channels at their
 pin sides for hold buffers. Every pin is on the south edge.
 
-The front end stands as tall as the top's core, 197.64 um. At 52% of
+The front end stands nearly as tall as the top's core, 197.64 um, and sits
+in the middle of its height, on the top's M6 track grid. At 52% of
 6,531 um2 it needs 12,560 um2 of core, so its core is 64.26 um wide and its
 die 66.42 x 197.64 um. Its four macros stand in two columns of two against the
 west edge, pins facing east.
@@ -237,33 +239,66 @@ west edge, pins facing east.
 Die
 ~~~
 
-The die is a 3:2 rectangle (W = 1.5 H). The front end stands full height on
-the west edge, because the descriptor enters there and its four 84 um macros
-only fit as a stack of two. The monitor keep-out (25 x 25 um) is centred on
-the horizontal centre line at 0.3 W, and the front end must end at least 2 um
-west of it, so its width must not exceed ``0.3 W - 12.5 - 2 = 0.45 H - 14.5``.
-With the plan's first estimate of 7,600 um2 for the front end this gave
-H = 197 um and W = 296 um.
+The die is a 3:2 rectangle (W = 1.5 H). The front end stands full height
+near the west edge, because the descriptor enters there and its four 84 um
+macros only fit as a stack of two. The monitor keep-out (25 x 25 um) is
+centred on the horizontal centre line at 0.3 W, and the front end must end at
+least 2 um west of it. With the plan's first estimate of 7,600 um2 for the
+front end, and the front end on the die's edge, this gave H = 197 um and
+W = 296 um. With the 1.08 um core margin and the 5.4 um buffer strip west of
+it, its width must not exceed ``0.3 W - 12.5 - 2 - 6.48 = 0.45 H - 20.98``,
+69.66 um at the die below, which its 66.42 um meets.
 
-With the synthesized areas the partitions set the die instead:
+With the synthesized areas the partitions set the die instead. The die must
+also be 3:2 on the placement grid (rows of 0.27 um, sites of 0.054 um), so
+H is a multiple of 0.54 um, and it holds a 5.4 um strip of descriptor port
+buffers west of the front end (below):
 
 ==========================  ========================================  ===============
 Size                        Derivation                                Value
 ==========================  ========================================  ===============
-Die height H                front end 197.64 + 2 x 1.08               199.80 um
-Die width W                 1.5 H                                     299.70 um
-Partitions across the die   1.08 + 66.42 + 2 x 111.078 + 1.08         290.74 um
-Each of the two channels    (299.70 - 290.74) / 2                     4.48 um
-Keep-out                    centred at (0.3 W, H / 2)                 77.41 to 102.41 x
-                                                                      87.40 to 112.40 um
-Front end to keep-out       77.41 - 67.50                             9.91 um
-Corridor height             197.64 - 2 x 72.36                        52.92 um
-Beside the keep-out         (52.92 - 25) / 2                          13.96 um each side
+Partitions across the die   1.08 + 5.4 + 66.42 + 2 x 111.078 + 1.08   296.14 um
+Die height H                373 x 0.54, the first that leaves         201.42 um
+                            channels of about 3 um
+Die width W                 1.5 H                                     302.13 um
+Die area                    W x H, goal at most 61,200 um2            60,855 um2
+Each of the two channels    (302.13 - 296.14) / 2, on the grid        3.04, 2.97 um
+Keep-out                    centred at (0.3 W, H / 2)                 78.14 to 103.14 x
+                                                                      88.21 to 113.21 um
+Front end to keep-out       78.14 - 72.90                             5.24 um
+Corridor height             199.26 - 2 x 72.36                        54.54 um
+Beside the keep-out         (54.54 - 25) / 2                          14.77 um each side
 ==========================  ========================================  ===============
 
-The keep-out rule alone would allow a die down to 273.3 um wide, so the two
-banks, not the keep-out, set the width now. The 3:2 outline leaves 9 um,
-which goes into the two channels, both under the 10 um limit.
+The keep-out rule alone would allow a die down to 291.3 um wide (the front
+end ending at 72.90 um), so the two banks, not the keep-out, set the width.
+The 31 clock, reset and scan pins sit on every M5 track of the channel
+between the south banks, so a channel much under 3 um would not hold them.
+The 111 sites left over do not split evenly, and the banks stand on the
+placement grid, so the channels come out at 3.04 um (front end to the west
+banks) and 2.97 um (between the banks), both under the 10 um limit.
+
+Port buffer strip
+~~~~~~~~~~~~~~~~~
+
+Every chip port gets a buffer of the top's own, so the chip sees one buffer
+input on each pin and the top's timing starts at a cell it owns. The
+descriptor pins are on M4 on the west edge, and each of the 385 drives one
+buffer in a 5.4 um strip between the die edge and the front end, which drives
+the front end's M6 pin a few microns east. The strip has rows over the core's
+full height, 3.35 um wide after the 2 um row halo of the front end, with a
+tap in each row, and it also takes the hold buffers of the descriptor (see
+the descriptor's hold budget below). Its rails reach the grid through M6
+straps that run level with the front end's own M6 supply pins, so every M6
+track of a descriptor pin stays free, and M7 straps above them.
+
+The reserved descriptor bits 383:300 get a port buffer like the rest. The
+ingress parser drives all 384 bits, and the interface only says that they
+are ignored, so these pins switch with whatever the parser sends. With a
+buffer each pin presents the same load to the chip and meets the port rule of
+sign-off, and the front end keeps its full 384-bit descriptor port, which
+leaves the bits unread. Leaving them unconnected at the top would have needed
+an RTL change after the freeze for a saving of 84 buffers (about 6 um2).
 
 Corridor
 ~~~~~~~~
@@ -274,7 +309,7 @@ keep-out. The front end sends 244 wires east (120 slot bits and 124 metadata
 bits), about half the 480 of the first estimate, because slots 1 to 3 carry
 only valid, bank and index. Over the keep-out only M6 runs east-west (390
 tracks in 25 um), and over the banks the top has only M7, which runs
-north-south. At 52.9 um the corridor keeps about 14 um of every layer on each
+north-south. At 54.5 um the corridor keeps about 15 um of every layer on each
 side of the keep-out. In the trial's global route 87 nets crossed the keep-out
 on M6 (22% of its tracks) and 218 passed beside it, with no overflow (run
 trial-1).
@@ -320,16 +355,145 @@ F4 to X1              X1 about 30 um east of the front end, 4:1     170 ps
                       select and its fan-out
 B6 to Y1              west bank's response, about 200 um to Y1      180 ps
 ``rst_n`` to a bank   about 250 um to the far bank                  260 ps
-``desc_*``            400 ps outside the chip plus a port buffer    430 ps
+``desc_*``            400 ps outside the chip, a port buffer and    480 ps
+                      its hold buffers
 X2 to B0              a strip beside the bank's pins                80 ps
 ====================  ============================================  ==========
 
 Every partition port therefore gets 600 ps of input or output delay (minimum
 0), against the mean clock arrival. That leaves a partition 370 ps for about
-150 ps of work and the top 570 ps for at most 430 ps. X1 to X2, the 200 um run
+150 ps of work and the top 570 ps for at most 480 ps. X1 to X2, the 200 um run
 to the east banks (about 250 ps), stays inside the top with the whole cycle.
 In shift every partition port gets 2,500 ps: the top's 2,000 ps at the chip's
 pins and 500 ps for its own wires.
+
+Descriptor hold
+~~~~~~~~~~~~~~~
+
+The descriptor's minimum input delay is 0 ps at the chip's pins, against the
+chip's mean clock arrival, but the front end's registers are clocked later
+than the top's. In run top-4 the latest of them is 28 ps (SS) and 35 ps (FF)
+after the top's registers' mean arrival, about 52 and 49 ps with the 5% OCV
+derate, and hold needs 8 ps of uncertainty and the flop's hold time on top.
+The two levels share that:
+
+- The front end's constraints give ``desc_*`` a minimum input delay of
+  -20 ps, so its own repair keeps 20 ps of margin behind its pins.
+- The top's repair sees the front end's hold arcs in its timing view and
+  delays each descriptor bit in the port buffer strip until they hold. Its
+  flow takes every input 20 ps early, so the data reaches the front end's
+  pins at least 20 ps later than the arcs need, and the front end's -20 ps
+  budget and flat timing keep that margin. The strip took 94 hold buffers
+  for this.
+
+The front end thereby keeps most of its 600 ps setup budget on the same
+inputs (+68.5 ps of setup slack in run top-4, where the earlier -60 ps had
+left it +6.1 ps), and the top's share of the descriptor's budget grows to
+about 480 ps at SS, inside its 570 ps.
+
+Power grid
+----------
+
+The unit draws about 240 mW in the sustained workload at the typical corner
+(0.7 V), the corner of sign-off's IR analysis, so about 340 mA flow in each
+rail. Nearly all of it is in the partitions:
+
+================  ========  =======  ====================  ========
+Level             Power     Current  SRAM, estimated       IR share
+================  ========  =======  ====================  ========
+``rfu_bank``      51 mW     73 mA    23 mW (4 x 5 + 3)     1.0%
+``rfu_frontend``  30 mW     43 mA    12 mW (4 x 3)         1.0%
+``rfu_top``       6 mW      9 mA     none                  2.0%
+================  ========  =======  ====================  ========
+
+The SRAM figures are the specification's (3 mW a single-port macro and 5 mW a
+1R1W macro at full rate), and the rest comes from each level's own sign-off
+run on the workload's activity, so every power and IR figure is an estimate.
+The drops add from the chip's bumps down to a partition's cells, so the 3%
+of each rail is shared as 1.0% inside a partition and 2.0% at the top.
+
+Partitions
+~~~~~~~~~~
+
+Rails on M1 and M2 follow the rows, and M5 straps (0.12 um, in pairs on
+5.4 um) cross them. Over the macros M5 stands at 2.16 um, so that each 8.4 um
+wide register file has three straps of each net over its M4 supply bars. M6
+straps form the supply pins, VDD and VSS alternating 2.7 um apart and placed
+symmetrically about the core's horizontal centre line, so that a bank
+mirrored about X keeps every pin where the unmirrored copy has one of the
+same net. A bank draws 73 mA over 8,000 um2, and the top feeds each of its
+pins from above, so the bank's pins are 0.576 um wide. The front end's stay
+at 0.288 um, because its descriptor pins use the M6 tracks between them.
+
+Top
+~~~
+
+The chip's bumps feed the top's M9 straps. We model them as one 16 um pad a
+rail every 50 um in both directions, VDD pads centred from x = 12.5 um and
+VSS pads 25 um east of them, in rows at y = 25, 75, 125 and 175 um, each
+feeding every M9 strap of its net that it covers, at its centre and 7 um
+either side. From M9 the current spreads through M8 and comes down through
+M7 to the partitions' M6 pins and to the top's own rails:
+
+======  ================================  ======================================
+Layer   Straps                            Where
+======  ================================  ======================================
+M9      2.0 um, pairs on 6.0 um           whole die, the top's supply pins
+M8      2.0 um, pairs on 6.0 um           whole die
+M7      0.544 um, pairs on 2.176 um       over every partition
+M7      0.544 um, pairs on 5.4 um         corridor, channels and strip
+M6      0.288 um, one every 2.7 um        corridor and strip, level with the
+                                          front end's M6 pins
+M5      0.12 um, pairs on 5.4 um          corridor and strip
+M1, M2  rails                             rows of the corridor and strip
+======  ================================  ======================================
+
+M8 and M9 are at their widest (2 um, with the 1 um spacing that width needs),
+and M7 straps stay under the deck's 0.64 um width limit. The top routes no
+signal on M7 over a partition, so M7 stands 2.5 times as dense there as in
+the corridor. That brings a via within 1.1 um of any point of a partition's
+pins, where the analysis draws each pin's current, and lets M7 carry current
+north and south in parallel with M9. The top's M6 straps keep off the
+keep-out, the corridor's mouth west of it and a 1.5 um band along the banks'
+pin edges, where they would close the way into the request and response
+pins.
+
+With this grid the top's own drop was 1.56% on VDD and 0.79% on VSS in a
+trial without the front end's power, against 2.69% and 2.48% before (run
+records ir-1 and top-4 give the split of the drop and the final figures).
+
+Clock tree
+----------
+
+Each level builds its own tree from its clock pin to its flops, clock gates
+and SRAM clock pins. At the top the partitions are leaves of the tree, and
+the tree builder reaches each partition's ``clk`` pin earlier by the
+insertion delay that its timing view gives, so that the partitions' registers
+and the top's own registers are clocked at about the same time. The figures
+below are from the layouts of run top-4 (the top's flow with each corner
+loaded alone):
+
+======================  ========================  ========================
+Arrival of the clock    SS                        FF
+======================  ========================  ========================
+Partitions' ``clk``     204 to 207 ps             109 to 112 ps
+Bank registers          120 to 281 ps after pin   70 to 153 ps after pin
+Front-end registers     117 to 275 ps after pin   68 to 156 ps after pin
+Top registers           446 to 465 ps             224 to 239 ps
+======================  ========================  ========================
+
+The top has no delayed branch. The first layouts delayed the top's own
+registers by three buffers, because the descriptor pins met the front end with
+no cell of the top between them, and the only way left to give the front
+end's descriptor inputs more hold was to move the top's mean clock arrival,
+the reference of its input delays, later. That put the top's registers about
+40 ps after the chip's mean arrival, which is the reference of flat timing,
+and the top's own scan input then missed hold flat by 3.7 ps (run top-3).
+With the port buffer strip the descriptor's hold is repaired in the strip,
+and the delay was removed.
+
+The registers on the top's ports (result and scan) stand within 5.2 ps of
+their mean arrival at every corner, against sign-off's 50 ps.
 
 RTL freeze
 ----------

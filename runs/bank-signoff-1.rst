@@ -78,3 +78,9 @@ simulation are run at the top.
 After the second run, a change to the make include made the flow rebuild the
 bank from its floorplan. The rebuilt final DEF has the same components and
 nets as the one signed off, and its views were written from it.
+
+The overflow of 5 tracks in the runs table is the global router's final
+overflow against the capacity left after its 25% adjustment on M2 to M6, on
+five gcell edges of one track each. Every such edge had free tracks in the
+full capacity (GRT-9010), and detailed routing finished with no violation, so
+it does not mean an unrouted net.

@@ -57,5 +57,10 @@ rules that stock blocks also break were not judged. The ``rtl`` check left
 128 of 5,312 compare points (the CRC registers among them) to random
 simulation. Four mutants survived and are noted by the mutants check, which
 passed. Global routing left an overflow of 82 tracks, which detailed routing
-cleared with no violation. Flat timing with the top and the scan shift
+cleared with no violation. That figure, like every entry of the overflow
+column in the runs table, is the global router's final overflow against the
+capacity left after its 25% adjustment on M2 to M6, summed over gcell edges
+(one or two tracks on each). The router reported free tracks on every such
+edge in the full capacity (GRT-9010), so the layout was routed, and the
+router's own check and sign-off's routing check found no violation. Flat timing with the top and the scan shift
 simulation are run at the top.

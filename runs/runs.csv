@@ -1,4 +1,4 @@
-run,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,description
+run,level,stage reached,WNS ns,TNS ns,hold ns,grt overflow tracks,DRC count,area um2,description
 synth-1,rfu_bank,synthesis,-0.0403,-0.4433,,,,4126.7,first synthesis at SS; ideal clocks; worst path the age read word
 synth-1,rfu_frontend,synthesis,-0.0226,-0.1089,,,,6528.0,first synthesis at SS; ideal clocks; worst path the first CRC half
 synth-1,rfu_top,synthesis,-0.0166,-0.0392,,,,883.0,first synthesis at SS; top logic alone; worst path the conflict and drop counters
@@ -25,3 +25,9 @@ top-2,rfu_top,signoff,0.1097,0,0.0096,0,0,59880,"whole sign-off after the RTL ch
 top-3,rfu_bank,signoff,0.0700,0,0.0111,,0,4650,rebuilt by the make include's change; whole sign-off PASS
 top-3,rfu_frontend,signoff,0.0061,0,0.0061,,0,7157,descriptor minimum input delay -60 ps; whole sign-off PASS
 top-3,rfu_top,signoff,0.0880,0,0.0104,0,0,59880,"whole sign-off OPEN (IR drop 2.69%, descriptor port buffers); flat FF hold -3.7 ps from scan_in[0]"
+top-4a,rfu_top,floorplan,,,,,,60855,"first layout with the port buffer strip; pin placement stopped: 31 clock, reset and scan pins, 20 places in the 3 um channel at every second M5 track"
+top-4b,rfu_top,final,,,,14 tracks,16,60855,"strip, dense M7 over the partitions, 0.576 um bank pins; --only power,ir,routing: IR 1.56% VDD, 0.79% VSS; 16 router violations where M6 straps ran along the banks' pin edges"
+top-4c,rfu_top,final,,,,14 tracks,0,60855,"M6 straps 1.5 um clear of the banks' pin edges; --only power,ir,routing: IR 1.56% VDD, 0.79% VSS, routing clean; front end's power not yet in"
+top-4,rfu_bank,signoff,0.0325,0,0.0098,4 tracks,0,4649,"0.576 um M6 supply pins; whole sign-off: every check passes, record fails on the changed figures"
+top-4,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"descriptor minimum input delay -20 ps; whole sign-off: every check passes, record fails on the changed figures"
+top-4,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"top inputs 20 ps early in the flow; whole sign-off: every check passes; IR 1.56% VDD, 0.79% VSS; fails only on two pending rows under which nothing failed (removed since), levels and record; own checks PASS"

@@ -1,0 +1,402 @@
+Sharda-RFU integration notes
+============================
+
+The chip carries four copies of Sharda-RFU, one for each ingress pipeline.
+Each copy is a hard block in ASAP7 that takes one 384-bit descriptor a cycle
+on its west edge and returns one 256-bit result for it on its east edge 16
+cycles later, at 1.0 GHz. Inside, the front-end partition stands full height
+near the west edge, behind a narrow strip of descriptor port buffers. The
+four bank partitions sit in a 2x2 array above and below a corridor on the
+horizontal centre line, and the top's logic (crossbar, delay matching, result
+assembly) fills the corridor. All 24 SRAM macros are inside the partitions.
+What is seen at the ports and registers is specified in the interface
+specification (Sharda-RFU interface), and the floorplan and budgets are
+derived in the plan (Sharda-RFU plan).
+
+Outline
+-------
+
+The outline is a 3:2 rectangle of 302.13 x 201.42 um (60,855 um2), within
+the goal of 61,200 um2 on the block's die area. The core lies 1.08 um inside
+each die edge (x = 1.08 to 301.05 um, y = 1.08 to 200.34 um). The partitions
+are placed as follows in run top-4:
+
+===============  ==================  ======================  ===========
+Instance         Size (um)           Origin (um)             Orientation
+===============  ==================  ======================  ===========
+``u_frontend``   66.42 x 197.64      (6.48, 1.856)           R0
+``u_bank0``      111.078 x 72.36     (75.936, 127.98)        R0
+``u_bank1``      111.078 x 72.36     (189.984, 127.98)       R0
+``u_bank2``      111.078 x 72.36     (75.936, 1.08)          MX
+``u_bank3``      111.078 x 72.36     (189.984, 1.08)         MX
+===============  ==================  ======================  ===========
+
+The corridor between the two rows of banks runs from y = 73.44 to 127.98 um,
+54.54 um tall. The channel from the front end to the west banks is 3.04 um
+wide and the one between the banks 2.97 um.
+
+The block routes its signals on M1 to M7 and uses M8 and M9 for its supply
+mesh, which covers the whole die. No layer is set aside for chip wires over
+the block.
+
+Port buffer strip
+~~~~~~~~~~~~~~~~~
+
+The 5.4 um between the west edge and the front end (x = 1.08 to 6.48 um) is
+a strip of rows for the top's own cells. It has 738 rows, 3.35 um wide after
+the front end's 2 um row halo, with a tap in each. In run top-4 it holds 479
+buffers, the 385 descriptor port buffers and 94 buffers that hold repair
+added for the descriptor. Every chip port has a buffer of the top's own, so
+the chip sees one buffer input on each pin.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+The chip's process and thermal monitor needs a 25 x 25 um keep-out, centred
+on the horizontal centre line at 0.3 of the width from the west edge. On this
+outline it covers x = 78.14 to 103.14 um and y = 88.21 to 113.21 um, at the
+west mouth of the corridor and 5.24 um east of the front end. The keep-out
+holds no cell and no wire of ours on M1 to M5. The top's signal wires cross
+it on M6, and the M7 to M9 supply mesh runs over it. The block has no pin for
+the monitor.
+
+Ports
+-----
+
+===================  =========  =====  ==========================================
+Port                 Direction  Bits   Meaning
+===================  =========  =====  ==========================================
+``clk``              in         1      core clock, 1.0 GHz (100 MHz in shift)
+``rst_n``            in         1      synchronous reset, active low
+``desc_valid``       in         1      a descriptor is present this cycle
+``desc_data``        in         384    descriptor
+``result_valid``     out        1      a result is present this cycle
+``result_data``      out        256    result
+``scan_en``          in         1      scan shift enable, low in functional mode
+``scan_in``          in         14     scan chain inputs
+``scan_out``         out        14     scan chain outputs
+===================  =========  =====  ==========================================
+
+There is no flow control. The block accepts a descriptor in any cycle in
+which ``desc_valid`` is high, and egress must take a result in each cycle in
+which ``result_valid`` is high. Descriptor bits 383:300 are reserved and not
+read, although each has a port buffer like the other bits. Result bits 47:45
+and 255:248 are always 0.
+
+Pins
+----
+
+The pins of each group are placed by the pin placer inside a region that the
+top's pin script sets from the partitions' positions. The spans below are
+those of run top-4's layout, and the pin placer may move a pin within its
+region on a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 24 30
+
+   * - Ports
+     - Side
+     - Layer
+     - Span (um)
+     - Order
+   * - ``desc_valid``, ``desc_data``
+     - west
+     - M4
+     - y = 3.852 to 197.436
+     - bit order from south to north, ``desc_valid`` southmost
+   * - ``result_valid``, ``result_data``
+     - east
+     - M4
+     - y = 74.460 to 126.972
+     - chosen by the placer, not bit order, ``result_valid`` at y = 102.012
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x = 187.548 to 189.468
+     - chosen by the placer, ``clk`` at x = 189.084
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - over the core
+     - see Supply
+
+The descriptor region is the span of the front end's own descriptor pins.
+Each top pin drives its port buffer in the strip, which drives the front
+end's pin a few microns east. The descriptor pins are on M4, which carries no
+supply strap. The ingress parser abuts the west edge. The result region is
+the corridor, kept 1 um clear of the banks on each side. The 31 clock, reset
+and scan pins share the 2.97 um channel between the two south banks and take
+every M5 track there.
+
+Supply
+------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps. They are 2 um wide,
+with one strap of each rail every 6 um and the rails alternating 3 um apart,
+and they run the height of the core (y = 1.071 to 200.349 um). On run top-4's
+layout there are 50 ``VSS`` straps from x = 4.08 to 298.08 um and 49 ``VDD``
+straps from x = 7.08 to 295.08 um. The top's grid below them carries the
+supply down to the partitions' M6 supply pins and to the top's own rows:
+
+======  ================================  =========================================
+Layer   Straps                            Where
+======  ================================  =========================================
+M9      2.0 um, pairs on 6.0 um           whole die, the block's supply pins
+M8      2.0 um, pairs on 6.0 um           whole die
+M7      0.544 um, pairs on 2.176 um       over every partition
+M7      0.544 um, pairs on 5.4 um         corridor, channels and port buffer strip
+M6      0.288 um, one every 2.7 um        corridor and strip, level with the front
+                                          end's M6 supply pins
+======  ================================  =========================================
+
+The banks' own M6 supply pins are 0.576 um wide and the front end's 0.288 um.
+
+The static IR figures assume that the chip feeds the M9 straps through a
+16 um pad per rail every 50 um. This is the feed that the top's sign-off
+configuration models:
+
+- ``VDD`` pads are centred at x = 12.5 um and every 50 um east of it, and
+  ``VSS`` pads 25 um east of each ``VDD`` pad.
+- The pads stand in rows at y = 25, 75, 125 and 175 um, 24 pads per rail.
+- Each pad feeds the M9 straps of its rail that it covers, at the pad's
+  centre and 7 um either side.
+
+The chip's grid must give the block at least this feed. A sparser feed will
+raise the drop above the figures below, and the drop in the chip's
+distribution ahead of these points is not included in them. Note that the
+modelled ``VDD`` pads leave the east 30 um of the die without a pad of their
+own, and the ``VSS`` pads the west 30 um, which is why ``VDD`` reads worse. A
+chip whose bumps sit 25 um further east would move that gap to ``VSS``.
+
+The specification allows 3% static drop per rail. Because the drops of the
+levels add, the block shares it out as 1.0% inside each partition and 2.0% at
+the top, from the feed points to the partitions' pins. Run top-4 gives, at
+the typical corner (0.7 V):
+
+=========================  ======  ==================================  =======
+Level                      Share   VDD                                 VSS
+=========================  ======  ==================================  =======
+top                        2.0%    1.56% (10.9 mV, at ``u_bank2``)     0.79%
+bank                       1.0%    0.537%                              0.486%
+front end                  1.0%    0.467%                              0.539%
+top plus worst partition   3%      2.098%                              1.331%
+=========================  ======  ==================================  =======
+
+The block draws 239.3 mW in the sustained workload, 51.0 mW in each bank,
+29.7 mW in the front end and about 6 mW in the top's own logic (run top-4).
+Both the power and the drops are estimates, because the SRAM power is an
+assumed figure (see SRAM views).
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers,
+with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation at
+the SS and FF corners. All minimum delays are 0, so the outside logic must
+hold each input until the block's mean clock arrival.
+
+====================================  ======  ===========  ============  =================  =====
+Ports                                 Mode    Input delay  Output delay  Driver             Load
+====================================  ======  ===========  ============  =================  =====
+``desc_valid``, ``desc_data``         func    400 ps                     BUFx2_ASAP7_75t_R  2 fF
+``result_valid``, ``result_data``     func                 500 ps                           10 fF
+``rst_n``, ``scan_en``, ``scan_in``   func    400 ps                     BUFx2_ASAP7_75t_R  10 fF
+``scan_out``                          func                 500 ps                           10 fF
+every port                            shift   2,000 ps     2,000 ps      BUFx2_ASAP7_75t_R  10 fF
+====================================  ======  ===========  ============  =================  =====
+
+The descriptor comes from the abutting ingress parser, so its pins were
+closed against a BUFx2 driver with only 2 fF of wire. Inside, each bit meets
+its port buffer in the strip and then the front end, where each bit that the
+front end reads goes through a buffer to the F0 input register.
+
+The hold that the 0 ps minimum leaves is shared between the two levels. The
+front end's own repair keeps 20 ps of margin behind its descriptor pins (a
+minimum input delay of -20 ps in its constraints), and the top's repair
+delays each descriptor bit in the strip until the front end's hold arcs in
+its timing view are met. The top's flow takes every input as arriving 20 ps
+early, which also covers the gap between the top's reference and the mean
+over all registers that flat timing uses. The sign-off constraints keep the
+0 ps of the table.
+
+The result leaves the R1 output registers in a 10 um band at the east edge,
+through a buffer at each pin. The 500 ps outside covers the crossing of the
+channel to egress and the capture there, with each pin driving at most
+10 fF.
+
+Clock
+-----
+
+``clk`` is the only clock, and the block has no asynchronous domain. It
+enters on M5 at the south edge and was closed with a BUFx2 driver. The
+block's tree balances the top's registers against the partitions' clock pins
+plus the insertion delay that their views give. There is no delayed branch
+at the top.
+
+The chip's tree should treat the ``clk`` pin as a sink with the insertion
+delay below, since the port budgets count from the mean arrival at our
+registers and not from the pin. Sign-off of run top-4 reads a mean arrival
+at the port registers of 427.0 ps at SS, 295.1 ps at TT and 220.7 ps at FF
+after the ``clk`` pin. The arrivals below come from the top's flow on run
+top-4's final layout, with one corner loaded at a time:
+
+======  ====================  ===============  ==========================
+Corner  Partitions' ``clk``   Top registers    Partition registers,
+                                               after their own ``clk``
+======  ====================  ===============  ==========================
+SS      204 to 207 ps         446 to 465 ps    117 to 281 ps
+FF      109 to 112 ps         224 to 239 ps    68 to 156 ps
+======  ====================  ===============  ==========================
+
+The earliest partition arrivals are SRAM clock pins and come from the
+partitions' views, so the last column is an estimate. The same sign-off read
+21.5 ps of clock skew, at most 5.2 ps of skew among the registers on port
+paths against a limit of 50 ps, and 32.7 ps of slew at the clock pins at the
+typical corner against a limit of 60 ps.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it has the same 400 ps input
+budget as a data input. The top registers it twice and drives each
+partition's reset from that register, and each partition registers it twice
+again. The minimum assertion is 3 cycles.
+
+Take ``rst_n`` low in cycle ``f`` and high again from cycle ``r``. Up to
+three results can still leave in cycles ``f`` to ``f + 2``, and
+``result_valid`` is low from ``f + 3`` until the first result after reset.
+Descriptors that arrive from ``f - 13`` to ``f + 3`` give no result, and
+``desc_valid`` is ignored from ``f + 4`` to ``r + 3``. The first descriptor
+accepted arrives in cycle ``r + 4`` or later, and its result leaves in cycle
+``r + 20``.
+
+Reset clears the pipelines, the counters, the bank registers and the tick,
+sets all bucket ages to 3 and marks all members down. It does not clear the
+replication list, the buckets or the member table. So a lookup returns
+``member_down`` until software has written the liveness bitmap again, and
+after power-up the tables hold random data until software writes them. A
+full bucket write ignores the old word and its check bits, so it can
+initialize a bucket whatever the memory held. The interface specification,
+section Reset, gives the effects of the descriptors in flight and the order
+in which software restores the bank settings.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 14 chains, and each level's
+chains are stitched by placement at that level. ``scan_en`` high selects
+shift. It opens the clock gates and holds the memory enables low, so shift
+never reads or writes a memory. Each scan cell gives the complement of its
+input, so a chain of odd length returns the pattern inverted.
+
+=============  =====================================  =====  ===========
+Top chains     Cells from                             Cells  Output
+=============  =====================================  =====  ===========
+0, 1           the top's corridor                     1,169  inverted
+2 to 5         ``u_frontend`` chains 0 to 3           376    as shifted in
+6, 7           ``u_bank0`` chains 0, 1                1,697  inverted
+8, 9           ``u_bank1`` chains 0, 1                1,697  inverted
+10, 11         ``u_bank2`` chains 0, 1                1,697  inverted
+12, 13         ``u_bank3`` chains 0, 1                1,697  inverted
+=============  =====================================  =====  ===========
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths are
+those traced by run top-4's own scan check. Within a level the scan cells are
+ordered along a serpentine of horizontal bands and cut into chains of equal
+length, so the order of cells in a chain follows placement and must be read
+from the final netlist.
+
+Shift runs at 100 MHz, and each port then has 2,000 ps outside the block in
+and out. ``scan_en`` must change only while ``clk`` runs at the shift rate,
+because its tree to all scan flops takes more than the 600 ps that a
+functional input leaves inside the block.
+
+Configuration and read-back
+---------------------------
+
+Configuration travels in-band. A descriptor of kind 1 writes and one of kind
+2 reads one table entry or register, named by a target, an address and, for a
+bank target, a bank. Its result leaves 16 cycles later like any other, with
+the read data in the result's data field and the configuration-error bit set
+for an unknown target or a reserved kind. An operation on a bank also
+returns the bank's status in slot 0. Every descriptor takes effect in arrival
+order, so a write is seen by a lookup in the next cycle. For bring-up, a read
+of top register 0 returns 0x52465531.
+
+The interface specification gives the layouts in its sections Descriptor,
+Configuration payload and Result, the registers in Registers, and the cases
+where requests meet in Where requests meet.
+
+SRAM views
+----------
+
+The SRAM macros have typical-only timing views. Their arcs carry 10% of
+derate at each corner and their setup and hold checks 10% more, so any
+timing figure on a path through a macro is an estimate. This includes the
+partitions' slow and fast views, by which the top is timed everywhere except
+in the flat check, and the partition arrivals in the clock table above.
+
+Static power takes 3 mW for each single-port macro and 5 mW for each 1R1W
+macro at full rate. These are estimates too, so the block's power and all
+IR drop figures rest on them.
+
+The kit's simulation models of the three macros do not match their LEF and
+merge new data into old, so gate-level simulation of the block needs the
+project's own memory models in ``rtl/models``.
+
+Timing and sign-off
+-------------------
+
+In run top-4 every check of every level passed. The worst slacks were:
+
+===========  ==========  =========
+Level        Setup (SS)  Hold (FF)
+===========  ==========  =========
+top          +123.8 ps   +9.3 ps
+bank         +32.5 ps    +9.8 ps
+front end    +68.5 ps    +9.6 ps
+===========  ==========  =========
+
+Flat timing of the three levels together, on sign-off's netlists and
+parasitics of run top-4, passes in both modes:
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup        Hold
+=====  ======  ===========  ==========
+func   SS      +32.6 ps     +23.7 ps
+func   FF      +267.9 ps    +9.3 ps
+shift  SS                   +23.7 ps
+shift  FF                   +9.3 ps
+=====  ======  ===========  ==========
+
+The verdicts of run top-4 still read FAIL, but only on the figures recorded
+from the run before and on two pending rows under which nothing failed any
+more. Those rows have since been removed, and the pending list is empty. The
+release run follows from a clean checkout, so see the Release 1.0 run record
+for the verdicts.
+
+Estimated or not checked
+------------------------
+
+Some figures rest on models or samples, and some checks could not be run in
+full:
+
+- Every timing figure through an SRAM is an estimate, because the macros
+  have typical-only views (see SRAM views).
+- The power and IR figures rest on the specification's SRAM power figures
+  and on the modelled feed described under Supply.
+- DRC ran on a sample of windows, 131 of 651 at the top, 36 of 96 in the
+  bank and 36 of 140 in the front end (run top-4). Markers in rules that
+  stock blocks break too are not judged.
+- The kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins and no device was extracted.
+- Three of 30 mutants over the whole design and two of 20 in control logic
+  survive the testbench. Run record mutants-2 reads each of them and finds
+  none that changes anything at the ports or registers.
+
+Release 1.0
+-----------
+
+Release 1.0 is cut from the commit and the run named in the "Release 1.0" run
+record. Where that record and these notes differ, the record holds.
