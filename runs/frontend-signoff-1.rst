@@ -1,5 +1,5 @@
 Front-end sign-off on the routed layout (frontend-signoff-1, frontend-signoff-2)
-===============================================================================
+================================================================================
 
 The front end went through a whole sign-off run, modes ``func`` and ``shift``
 at the SS and FF corners, on the final layout of the partition flow. It was

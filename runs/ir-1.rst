@@ -71,16 +71,16 @@ Judged on ``--only power,ir,routing`` runs of the routed top before the whole
 sign-off. The same split at the new worst point, the middle of a VDD pin of
 ``u_bank2`` (131.475, 37.26 um):
 
-=================================  ==========  ============
-Part of the worst path             top-3       top-4 (trial)
-=================================  ==========  ============
-M6 pin, from the sink to its via   7.1 mV      2.4 mV
-V6                                 1.3 mV      0.3 mV (49 cuts)
-M7, M8 and M9 with their vias      10.4 mV     8.3 mV
-VDD drop                           18.8 mV     10.9 mV
-VDD / VSS                          2.69% / 2.48%  1.56% / 0.79%
-Router violations                  0           0
-=================================  ==========  ============
+=================================  ==============  ================
+Part of the worst path             top-3           top-4 (trial)
+=================================  ==============  ================
+M6 pin, from the sink to its via   7.1 mV          2.4 mV
+V6                                 1.3 mV          0.3 mV (49 cuts)
+M7, M8 and M9 with their vias      10.4 mV         8.3 mV
+VDD drop                           18.8 mV         10.9 mV
+VDD / VSS                          2.69% / 2.48%   1.56% / 0.79%
+Router violations                  0               0
+=================================  ==============  ================
 
 The trial ran before the front end's own sign-off of the rebuilt layout, so
 its power left the front end's 30 mW out (209 mW in all). The figures of the

@@ -61,7 +61,7 @@ flat-timing        func SS: setup +69.9 ps, hold +27.5 ps                  pass
 scan-shift         14 chains at the top (2 x 1,169, 4 x 376, 8 x 1,697),   pass
                    every partition's chains alone too
 x-after-reset      no control output unknown from f + 3, every level       pass
-floorplan-targets  SLVT 2.6% bank, 4.9% front end, 3.8% top; channels     pass
+floorplan-targets  SLVT 2.6% bank, 4.9% front end, 3.8% top; channels      pass
                    4.50 to 4.51 um; keep-out free below M6
 ir-share           VDD 2.687% + 0.574% = 3.26%, VSS 3.03% (at most 3%)     fail
 =================  ======================================================  ======
