@@ -372,9 +372,9 @@ shift  FF                   +9.3 ps
 
 The verdicts of run top-4 still read FAIL, but only on the figures recorded
 from the run before and on two pending rows under which nothing failed any
-more. Those rows have since been removed, and the pending list is empty. The
-release run follows from a clean checkout, so see the Release 1.0 run record
-for the verdicts.
+more. Those rows have since been removed, and the pending list is empty. Run
+release-1.0 rebuilt the same layouts from a clean checkout and gave SIGNOFF
+PASS at every level (see Release 1.0 below).
 
 Estimated or not checked
 ------------------------
@@ -398,5 +398,16 @@ full:
 Release 1.0
 -----------
 
-Release 1.0 is cut from the commit and the run named in the "Release 1.0" run
-record. Where that record and these notes differ, the record holds.
+Release 1.0 is commit 168f0c9. Run release-1.0 rebuilt every level from a
+clean checkout of it with ``make signoff`` and gave SIGNOFF PASS for
+``rfu_bank``, ``rfu_frontend`` and ``rfu_top``, with every own check passing
+(flat timing, scan shift, X after reset, floorplan targets, the levels' IR
+sum). ``make handoff`` in the same folder wrote the views that chip
+integration receives: the merged GDS, the LEF of each partition and of the
+whole block, slow and fast Liberty of every level (typical for the
+partitions), the final netlists, SPEF at SS, TT and FF, the sign-off SDC of
+every level and mode with the partitions' port budgets, the flat timing
+reports and the workload log, with a manifest that gives each file's SHA-256.
+Nothing is open. What rests on estimates or samples is listed above, and the
+"Release 1.0" run record gives the release bars and the rest. Where that
+record and these notes differ, the record holds.

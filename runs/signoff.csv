@@ -3,47 +3,47 @@ rfu_bank,bench_descriptors_per_cycle,1
 rfu_bank,bench_latency_cycles,16
 rfu_bank,bench_latency_spread_cycles,0
 rfu_bank,bench_lookups_per_cycle,4
-rfu_bank,cell_area_um2,2786.91
+rfu_bank,cell_area_um2,2785.8
 rfu_bank,core_area_um2,7646.04
 rfu_bank,die_area_um2,8037.6
 rfu_bank,excepted_endpoints,0
 rfu_bank,exceptions,2
-rfu_bank,hold_slack_ns,0.011081
+rfu_bank,hold_slack_ns,0.009774
 rfu_bank,period_ns,1
-rfu_bank,power_mw,50.9514
-rfu_bank,setup_slack_ns,0.069985
+rfu_bank,power_mw,50.9642
+rfu_bank,setup_slack_ns,0.032547
 rfu_bank,synth_cells,17491
 rfu_bank,timed_endpoints,14966
-rfu_bank,wire_length_um,101195
+rfu_bank,wire_length_um,100927
 rfu_frontend,bench_descriptors_per_cycle,1
 rfu_frontend,bench_latency_cycles,16
 rfu_frontend,bench_latency_spread_cycles,0
 rfu_frontend,bench_lookups_per_cycle,4
-rfu_frontend,cell_area_um2,1456.66
+rfu_frontend,cell_area_um2,1403.5
 rfu_frontend,core_area_um2,12561.5
 rfu_frontend,die_area_um2,13127.2
 rfu_frontend,excepted_endpoints,0
 rfu_frontend,exceptions,2
-rfu_frontend,hold_slack_ns,0.006099
+rfu_frontend,hold_slack_ns,0.009595
 rfu_frontend,period_ns,1
-rfu_frontend,power_mw,29.828
-rfu_frontend,setup_slack_ns,0.006116
+rfu_frontend,power_mw,29.7062
+rfu_frontend,setup_slack_ns,0.068488
 rfu_frontend,synth_cells,6204
 rfu_frontend,timed_endpoints,7618
-rfu_frontend,wire_length_um,129858
+rfu_frontend,wire_length_um,129334
 rfu_top,bench_descriptors_per_cycle,1
 rfu_top,bench_latency_cycles,16
 rfu_top,bench_latency_spread_cycles,0
 rfu_top,bench_lookups_per_cycle,4
-rfu_top,cell_area_um2,1504.93
-rfu_top,core_area_um2,12122.3
-rfu_top,die_area_um2,59880.1
+rfu_top,cell_area_um2,1516.51
+rfu_top,core_area_um2,59772
+rfu_top,die_area_um2,60855
 rfu_top,excepted_endpoints,0
 rfu_top,exceptions,2
-rfu_top,hold_slack_ns,0.010391
+rfu_top,hold_slack_ns,0.00932
 rfu_top,period_ns,1
-rfu_top,power_mw,239.284
-rfu_top,setup_slack_ns,0.08802
+rfu_top,power_mw,239.252
+rfu_top,setup_slack_ns,0.123814
 rfu_top,synth_cells,5410
 rfu_top,timed_endpoints,11168
-rfu_top,wire_length_um,108105
+rfu_top,wire_length_um,112990
