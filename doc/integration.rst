@@ -402,7 +402,8 @@ Release 1.0 is commit 168f0c9. Run release-1.0 rebuilt every level from a
 clean checkout of it with ``make signoff`` and gave SIGNOFF PASS for
 ``rfu_bank``, ``rfu_frontend`` and ``rfu_top``, with every own check passing
 (flat timing, scan shift, X after reset, floorplan targets, the levels' IR
-sum). ``make handoff`` in the same folder wrote the views that chip
+sum), and every level passed the release bars (``signoff run --release``).
+``make handoff`` in the same folder wrote the views that chip
 integration receives: the merged GDS, the LEF of each partition and of the
 whole block, slow and fast Liberty of every level (typical for the
 partitions), the final netlists, SPEF at SS, TT and FF, the sign-off SDC of

@@ -31,6 +31,6 @@ top-4c,rfu_top,final,,,,14 tracks,0,60855,"M6 straps 1.5 um clear of the banks' 
 top-4,rfu_bank,signoff,0.0325,0,0.0098,4 tracks,0,4649,"0.576 um M6 supply pins; whole sign-off: every check passes, record fails on the changed figures"
 top-4,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"descriptor minimum input delay -20 ps; whole sign-off: every check passes, record fails on the changed figures"
 top-4,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"top inputs 20 ps early in the flow; whole sign-off: every check passes; IR 1.56% VDD, 0.79% VSS; fails only on two pending rows under which nothing failed (removed since), levels and record; own checks PASS"
-release-1.0,rfu_bank,signoff,0.0325,0,0.0098,4 tracks,0,4649,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS"
-release-1.0,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS"
-release-1.0,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; own checks PASS; make handoff"
+release-1.0,rfu_bank,signoff,0.0325,0,0.0098,4 tracks,0,4649,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS"
+release-1.0,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS"
+release-1.0,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS; own checks PASS; make handoff"
