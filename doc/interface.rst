@@ -408,13 +408,48 @@ Address  Name             Access  Contents
 8        uncorrectable    RC      accesses that returned ``ecc_error``
 9        commits          RC      moves committed by lookups
 10       size             RO      ``BUCKETS_PER_BANK``
-11-15    none             RO      read 0
+11       error index      RO      31 valid; 30 more; 9:0 index (below). Reset 0
+12-15    none             RO      read 0
 =======  ===============  ======  =================================================
 
 RC counters are 32 bits, wrap, and are cleared by any write. A bank's
 LAG within the bank is LAG bits 3:0. Register accesses happen in cycle
 ``c + 10``, with the lookups, so a read counts every lookup that arrived
 before it. Writes to read-only registers are ignored.
+
+Error index
+^^^^^^^^^^^
+
+The error index register is part of release 1.1 and later. In release 1.0
+address 11 reads 0. It lets software that scrubs the buckets find the bucket
+behind an uncorrectable error without reading all of them.
+
+======  =====  ===============================================================
+Bits    Field  Meaning
+======  =====  ===============================================================
+31      valid  an access returned ``ecc_error`` since the last clear
+30      more   a further access returned ``ecc_error`` after the captured one
+9:0     index  bucket index of the first such access since the last clear
+other          0
+======  =====  ===============================================================
+
+Every bank access that returns ``ecc_error`` (lookup, set pending and bucket
+read) is captured in cycle ``c + 10``, the cycle in which the uncorrectable
+counter counts it. If valid is 0, the access sets valid and loads its bucket
+index. If valid is already 1, it sets more and leaves the index. A corrected
+word captures nothing, and neither does a full bucket write, whatever mask it
+carries.
+
+Reset and every write to register 8 (uncorrectable) clear the whole register
+to 0, together with that counter. Writes to register 11 are ignored. The
+index is the bucket index that the access used, the low
+``log2(BUCKETS_PER_BANK)`` bits of ``req_index``, so with
+``BUCKETS_PER_BANK`` = 512 bit 9 reads 0.
+
+For example, after a clear, a lookup of bucket 0x2c5 that finds a double
+error and then a bucket read of bucket 0x013 that finds another give
+``0xc00002c5``, and the uncorrectable counter reads 2. A write of any value
+to register 8 then makes both read 0.
 
 Front-end registers (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,6 +506,14 @@ Drain interval or control written      A lookup in the next cycle uses the new
 Two destinations of one group in one   The lowest slot is looked up, the others
 bank                                   return ``conflict``.
 Counter read after events              Counts every event of earlier descriptors.
+Error index read after an              Sees the capture of every earlier
+uncorrectable access                   descriptor, including one in the previous
+                                       cycle, and of none that arrived later.
+Clear of the uncorrectable counter     In arrival order. An access that
+and an uncorrectable access            arrived before the clear is cleared with
+                                       it, one that arrived after it is the
+                                       first captured. The two never fall in
+                                       one cycle of a bank.
 List or member write whose cycle is a  The write never happens (see Scan).
 shift cycle
 =====================================  ==========================================

@@ -505,3 +505,110 @@ commit leaves unchanged, and the top's first whole sign-off asked for that
 change. From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
 
+
+Release 1.1: error index ECO
+----------------------------
+
+Release 1.1 adds one read-only bank register, the error index at address 11
+(see the interface specification, Bank registers). Software that scrubs the
+buckets reads it to find the bucket behind an uncorrectable error. The change
+is made as an ECO on the routed 1.0 bank, so the RTL, constraints and layout
+scripts of release 1.0 stay as they are and still rebuild the 1.0 databases.
+
+Logic
+~~~~~
+
+The register sits in ``rfu_bank_regs`` beside the uncorrectable counter and
+is written in B3, in the cycle in which that counter counts. It is 12 flops:
+valid, more and a 10-bit index. Its enable is ``uncorrectable``, the signal
+that also feeds the counter and the ``b3_ecc_error`` register, and its index
+is ``b2_index``. Its clear is the counter's clear (a register write to
+address 8) or reset. A clear and a capture are never in one cycle, because
+B3 holds one operation at a time. The read mux gains address 11, which in
+1.0 fell to the default of 0.
+
+The patch to the RTL, the testbench and the reference model is in
+``eco/error_index/``. ``make`` applies it to a copy in
+``build/eco/error_index/src`` and runs the bench, coverage and mutants there.
+Synthesis of the patched RTL is the reference for the equivalence check of
+the changed bank and gives the names of the new registers.
+
+Layout
+~~~~~~
+
+The ECO script starts from the bank's final 1.0 database and changes it as
+follows.
+
+1. The new logic comes from synthesis of a small patch module written
+   against the nets of the 1.0 netlist. Its inputs are the D net of
+   ``b3_ecc_error`` (which carries ``uncorrectable``), the inverted outputs of
+   ``b2_valid``, ``b2_op`` and ``b2_index`` (the scan flops have only QN),
+   the inverted output of the reset pipe and the D nets of the twelve
+   ``b3_payload`` bits that the register feeds (31, 30 and 9:0). Its outputs
+   drive those D pins: each old D net is ORed with the register bit when the
+   operation is a register read of address 11. Equivalence with synthesis of
+   the patched RTL then covers the patch module and its connections.
+2. Every input is taken from the copy of its net nearest to the register
+   block, following buffers and inverters of the 1.0 netlist with the
+   polarity counted, so no long wire is added to a loaded net. The
+   ``uncorrectable`` net gets one buffer of its own, so the one-cycle update
+   loop sees a single added input pin.
+3. New cells are placed in free sites by the register block and legalized
+   with every 1.0 cell locked. Each starts at the centre of the 1.0 pins it
+   connects to, except the twelve gates that drive a ``b3_payload`` D pin,
+   which start beside that flop so that its 1.0 D net stays short. Filler
+   and decap cells are taken out first and filled in again after.
+4. The flops become ``SDFHx1`` scan flops, named as synthesis of the patched
+   RTL names them. Each is clocked from the leaf net of the uncorrectable
+   counter's flop nearest to it, and the twelve are stitched QN to SI as one
+   run into the chain link between two register-block flops that passes
+   nearest, preferably flops on the same leaves. Every scan cell inverts, so
+   twelve more leave the chain's polarity as it was.
+5. Only the new nets and the nets whose pins changed lose their wires and are
+   routed again, by incremental global routing and then detailed routing.
+   Repair, if any is needed, is limited to the new nets. Fill, GDS and the
+   bank's views (LEF, and slow, fast and typical Liberty, each corner in a
+   session of its own) follow.
+
+The bank's pins and outline do not change, so the top keeps its netlist,
+placement and wiring. Only its merged GDS and the bank's views change.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The capture enable is not on the one-cycle loop. It is the D net of
+``b3_ecc_error``, which has about 390 ps of setup slack at SS in the 1.0
+layout, and it passes a buffer and two or three gates to the new flops' D
+pins. The read path puts one gate behind the D net of each of the twelve
+``b3_payload`` bits, whose 1.0 slack is 170 to 340 ps, so those bits lose
+some tens of picoseconds and keep well over 100 ps. We expect the worst
+setup slack of the bank (+32.5 ps at 1.0, on a path that the ECO does not
+touch) to stay within a few picoseconds. The new flops load one or more of
+the counter's clock leaves, which makes those leaves' other sinks a few
+picoseconds later, so the hold of shift paths into them falls by as much.
+Every new D path starts at a flop and passes at least two gates, so hold is
+expected to need no buffer. The run record gives the slack of the changed
+paths before and after.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+These are estimates, written before the first run, and they are the goals of
+the frozen check in the changed bank's sign-off configuration.
+
+=================  ================================================  ========
+Figure             Estimate                                          Goal
+=================  ================================================  ========
+cells_added        12 flops, about 40 gates, a few buffers           80 at most
+cells_removed      none                                              0
+cells_moved        none                                              0
+cells_resized      none                                              0
+nets_rerouted      about 60 new nets, 12 D nets, about 20 tapped     150 at most
+                   nets, the clock leaf, the scan enable and the
+                   chain link
+=================  ================================================  ========
+
+Synthesis of the patch logic later gave 56 gates beside the 12 flops, so
+with the buffer on ``uncorrectable`` the ECO adds 69 cells, still within the
+goal. The estimate of about 40 gates had left out the inverters that the
+QN-only flops and the inverted inputs need.
