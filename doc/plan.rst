@@ -495,6 +495,66 @@ and the delay was removed.
 The registers on the top's ports (result and scan) stand within 5.2 ps of
 their mean arrival at every corner, against sign-off's 50 ps.
 
+Spread of the bank's clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's tree has 266 buffers and the RTL's 45 clock gates, and it clocks
+3,394 registers and 9 SRAM clock pins. The spread of 120 to 281 ps comes from
+the SRAM pins alone. Each hangs on a leaf buffer of its own three buffers
+below ``clk``, while every register is six or seven buffers down, and the
+tree builder did not balance the two (its report at build time gave 151 to
+310 ps of latency). The clock gates add nothing, since the registers behind
+them arrive with those fed straight from the tree, and place adds nothing,
+since each ninth of the core spans the same band. The figures come from the
+routed 1.0 bank of run release-1.0 (``make clock-spread``, which runs
+``flow/scripts/clock_spread.tcl`` one corner at a time), without the OCV derate
+and with ``clk`` driven by a BUFx2 as in the flow. That drive puts them about
+7 ps (SS) and 3 ps (FF) later than the timing view's figures for a 0 ps
+edge, which the table above quotes.
+
+=================================  =====  =======  ==============  ==============
+Sinks                              Count  Buffers  SS, ps          FF, ps
+=================================  =====  =======  ==============  ==============
+SRAM ``rclk``, ``wclk``, ``clk``   9      3        127 to 144      72 to 82
+Registers behind the age gates     2,048  6        251 to 288      135 to 155
+Registers behind the liveness,     373    6 or 7   253 to 289      140 to 156
+drain and control gates
+Registers on the tree              973    7        255 to 282      139 to 154
+=================================  =====  =======  ==============  ==============
+
+No repair touched the tree. Every cell on the clock nets carries the tree
+builder's name, and the 266 buffers and 45 gates have the same cells and
+places after the clock tree step as in the final layout. The early SRAM
+clock moves setup slack from the write side to the read side. At SS the read
+data into ``b2_read_value`` keeps 275 ps, and the worst SRAM input
+(``wen_in`` of the first register file) keeps 31.4 ps.
+
+For hold, the early SRAM pins and the late registers meet on the SRAM read
+paths, which launch early and capture late. At FF they see up to 89 ps of
+skew and still keep 115.9 ps (member table ``rd_out[28]`` into
+``b5_member[28]``) and 142.6 ps (register file ``rd_out`` into
+``b2_read_value``), because the member table's clock-to-output delay alone is 196 ps.
+These figures rest on the typical-only SRAM views and are estimates. Paths
+into the SRAMs capture early and keep at least 57.8 ps. Between registers the
+skew is at most 34 ps at FF, and the worst path keeps 9.6 ps
+(``u_regs.lookups[3]`` into the scan input of ``u_regs.commits[1]``, a shift
+path with no logic between the flops). No endpoint misses hold at FF, and the
+worst at SS keeps 23.2 ps.
+
+The flow repairs hold to 10 ps of slack (``HOLD_SLACK_MARGIN``) on top of the
+8 ps hold uncertainty, so every path was built to clear the cells' own hold
+time by 18 ps under the 5% derate. It inserted 699 hold buffers, 352 after
+the tree was built and 347 after global routing. Of these, 438 sit on
+register to scan input connections and 209 in front of register D pins, and
+226 of them are in the south-west ninth of the core. Another 30 sit on the
+member table's read data into ``b5_member``, where the path keeps 116 ps, so
+the final timing does not need them. After routing, one endpoint stands
+below the 10 ps margin (the 9.6 ps path above) and 543 more stand between
+10 and 18 ps. The margin and the uncertainty together are therefore what the
+shift paths and the short register paths live on. The clock spread itself
+costs hold only on the SRAM read paths, where 196 ps of SRAM delay covers
+89 ps of skew.
+
 RTL freeze
 ----------
 
