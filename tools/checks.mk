@@ -1,7 +1,6 @@
 # Own sign-off checks: flat timing on laypnr, scan and reset simulations on poppy
 
 OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-OWN_BUILD ?= $(OWN_ROOT)/build/checks
 OWN_SCRIPTS := $(OWN_ROOT)/signoff/own
 FLOW_HOME ?= /opt/orfs/flow
 OWN_TIMEOUT ?= 1800
@@ -11,15 +10,42 @@ OWN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_LEF := $(FLOW_HOME)/platforms/asap7/lef
 OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
 
-# Final netlist, parasitics and DEF of a level: sign-off's own when its whole
-# run has written them, else those of the layout flow
-own_signoff = $(OWN_ROOT)/build/signoff/$(1)
-own_flow = $(OWN_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base
+# Release under check: its sign-off run and layout variant of each level, the
+# bank's abstract and the top's final DEF. Release 1.1 changes only the bank
+# (ECO error_index). The top keeps the netlist and wiring of 1.0, so its flow
+# files stay those of variant base. The top's DEF is the one that its sign-off
+# configuration names, because the flow's 6_final.def drops the keep-out's
+# routing blockages.
+OWN_RELEASE ?= 1.1
+ifeq ($(OWN_RELEASE),1.0)
+own_run_rfu_bank := rfu_bank
+own_run_rfu_top := rfu_top
+own_variant_rfu_bank := base
+OWN_BANK_LEF := $(OWN_ROOT)/build/rfu_bank/views/rfu_bank.lef
+OWN_TOP_DEF := $(OWN_ROOT)/build/rfu_top/pnr/final.def
+else ifeq ($(OWN_RELEASE),1.1)
+own_run_rfu_bank := rfu_bank_error_index
+own_run_rfu_top := rfu_top_error_index
+own_variant_rfu_bank := error_index
+OWN_BANK_LEF := $(OWN_ROOT)/build/eco/error_index/rfu_bank/views/rfu_bank.lef
+OWN_TOP_DEF := $(OWN_ROOT)/build/eco/error_index/rfu_top/final.def
+else
+$(error OWN_RELEASE is 1.0 or 1.1, not "$(OWN_RELEASE)")
+endif
+own_run_rfu_frontend := rfu_frontend
+own_variant_rfu_frontend := base
+own_variant_rfu_top := base
+OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
+
+# Final netlist and parasitics of a level, and the top's final DEF: sign-off's
+# own when the release's whole run has written them, else the layout flow's
+own_signoff = $(OWN_ROOT)/build/signoff/$(own_run_$(1))
+own_flow = $(OWN_ROOT)/build/$(1)/pnr/results/asap7/$(1)/$(own_variant_$(1))
 own_corner_tag = $(if $(filter slow,$(1)),SS,FF)
 own_from_signoff = $(and $(wildcard $(call own_signoff,$(1))/layout/final.v),$(wildcard $(call own_signoff,$(1))/parasitics/SS.spef),$(wildcard $(call own_signoff,$(1))/parasitics/FF.spef))
 own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout/final.v,$(call own_flow,$(1))/6_final.v)
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
-own_def = $(firstword $(wildcard $(call own_signoff,$(1))/layout/final.def) $(call own_flow,$(1))/6_final.def)
+own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
 OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
@@ -30,7 +56,7 @@ OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($${failed# })"; exit 1; fi; \
 	echo "own-checks: PASS"
@@ -78,17 +104,17 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_sim_rules,$(level))))
 scan-shift x-after-reset:
 	@failed=""; \
 	for level in $(OWN_LEVELS); do \
-	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk $@-$$level || failed="$$failed $$level"; \
+	  $(MAKE) --no-print-directory -f $(OWN_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) $@-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL ($${failed# })"; exit 1; fi; echo "$@: PASS"
 
 floorplan-targets:
 	@python3 $(OWN_SCRIPTS)/floorplan_targets.py \
 	  $(foreach level,$(OWN_LEVELS),--netlist $(level)=$(call own_netlist,$(level))) \
-	  --top-def $(call own_def,rfu_top) --tech-lef $(OWN_LEF)/asap7_tech_1x_201209.lef \
+	  --top-def $(own_top_def) --tech-lef $(OWN_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(OWN_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram_256x64,--lef $(OWN_LEF)/$(macro).lef) \
-	  --lef $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef --lef $(OWN_ROOT)/build/rfu_bank/views/rfu_bank.lef \
+	  --lef $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef --lef $(OWN_BANK_LEF) \
 	  --top-check $(OWN_ROOT)/flow/rfu_top/check_top.py --top-config $(OWN_ROOT)/flow/rfu_top/config.mk
 
 ir-share:

@@ -1,12 +1,13 @@
-# Hand-off views of every level, gathered in build/handoff with a manifest
+# Hand-off views of every level of the release OWN_RELEASE, gathered in
+# build/handoff/RELEASE with a manifest
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff-work
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff/$(OWN_RELEASE)
+HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff-work/$(OWN_RELEASE)
 HANDOFF_FLAT = $(OWN_BUILD)/flat
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/scripts
 
-.PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views
+.PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index
 
 # Abstract and timing views of the whole top for the chip's floorplan, written
 # as the partitions' are. Each corner has its own session, and the SDC drops
@@ -23,12 +24,40 @@ pnr-rfu_top-views: pnr-rfu_top-final
 	$(call pnr_orfs,rfu_top) CORNERS=fast ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,rfu_top)/views_fast.log 2>&1
 	cp $(addprefix $(call pnr_results,rfu_top)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(PNR_BUILD)/rfu_top/views/
 
+# Views of the top of release 1.1, written as those of 1.0 but from the top's
+# variant error_index and with the changed bank's views, since the arcs of the
+# scan ports reach into the banks. The top's wiring is that of 1.0, so its SPEF
+# is taken from variant base.
+HANDOFF_ECO_TOP_VIEWS = $(ECO_HOME)/rfu_top/views
+
+pnr-rfu_top-views-error_index: eco-top
+	rm -f $(addprefix $(ECO_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib)
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_views.odb
+	sed -e '/^set_driving_cell/{:join' -e '/\\$$/{N;b join' -e '}' -e 'd' -e '}' \
+	  $(ECO_TOP_RESULTS)/6_final.sdc > $(ECO_TOP_RESULTS)/6_views.sdc
+	! grep -q set_driving_cell $(ECO_TOP_RESULTS)/6_views.sdc
+	cp $(call pnr_results,rfu_top)/6_final.spef $(ECO_TOP_RESULTS)/6_views.spef
+	$(call pnr_orfs,rfu_top) FLOW_VARIANT=$(ECO_NAME) BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) CORNERS=slow \
+	  ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,rfu_top)/views_$(ECO_NAME)_slow.log 2>&1
+	$(call pnr_orfs,rfu_top) FLOW_VARIANT=$(ECO_NAME) BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) CORNERS=fast \
+	  ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,rfu_top)/views_$(ECO_NAME)_fast.log 2>&1
+	mkdir -p $(HANDOFF_ECO_TOP_VIEWS)
+	cp $(addprefix $(ECO_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(HANDOFF_ECO_TOP_VIEWS)/
+
 # Layouts and views in two calls, partitions first. The top's stages read the
 # partitions' views and GDS but do not depend on their rules, so one call with
-# -j could start the top too early.
+# -j could start the top too early. Release 1.1 also starts from the 1.0
+# partitions, since the ECO works on the 1.0 bank and the front end is
+# unchanged.
+ifeq ($(OWN_RELEASE),1.1)
+handoff-layouts:
+	$(MAKE) --no-print-directory pnr-rfu_bank-views pnr-rfu_frontend-views
+	$(MAKE) --no-print-directory pnr-rfu_top-views-error_index $(PNR_BUILD)/rfu_top/views/rfu_frontend_typical.lib
+else
 handoff-layouts:
 	$(MAKE) --no-print-directory pnr-rfu_bank-views pnr-rfu_frontend-views
 	$(MAKE) --no-print-directory pnr-rfu_top-views pnr-rfu_top-typical-views
+endif
 
 # Flat timing on the parasitics that go into the hand-off. When sign-off's
 # extraction is not current for every level, the check is pointed at the
@@ -37,8 +66,8 @@ handoff-layouts:
 handoff-flat-timing: handoff-layouts
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_FLAT)
 	rm -f $(HANDOFF_FLAT)/*.rpt $(HANDOFF_WORK)/flat-timing.log
-	source=$$(python3 $(HANDOFF_SCRIPTS)/handoff.py parasitics --root $(HANDOFF_ROOT)) || exit 1; \
-	FLAT_REPORT_DIR=$(HANDOFF_FLAT) $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk flat-timing \
+	source=$$(python3 $(HANDOFF_SCRIPTS)/handoff.py parasitics --root $(HANDOFF_ROOT) --release $(OWN_RELEASE)) || exit 1; \
+	FLAT_REPORT_DIR=$(HANDOFF_FLAT) $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) flat-timing \
 	  $$(test "$$source" = signoff || echo own_from_signoff=) > $(HANDOFF_WORK)/flat-timing.log 2>&1 || true
 	grep "^flat-timing" $(HANDOFF_WORK)/flat-timing.log
 
@@ -46,5 +75,5 @@ handoff: handoff-flat-timing workload-log
 	python3 $(HANDOFF_SCRIPTS)/port_budgets.py \
 	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level).$(mode).sdc)) \
 	  > $(HANDOFF_WORK)/port_budgets.csv
-	python3 $(HANDOFF_SCRIPTS)/handoff.py collect --root $(HANDOFF_ROOT) --out $(HANDOFF_DIR) \
-	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload
+	python3 $(HANDOFF_SCRIPTS)/handoff.py collect --root $(HANDOFF_ROOT) --release $(OWN_RELEASE) --out $(HANDOFF_DIR) \
+	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload/$(OWN_RELEASE)

@@ -20,25 +20,36 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 # Sustained workload on the final netlists of all three levels, the top with
 # the partitions' own netlists under it. WORKLOAD_ON=rtl runs the same bench
 # on the RTL. The log passes with BENCH PASS and four BANK lines whose
-# latencies are all one value of at most 16 cycles.
+# latencies are all one value of at most 16 cycles. OWN_RELEASE picks the
+# netlists as for the own checks. Release 1.1 runs the patched bench of the
+# ECO copy, which reads the test cases written again by the patched model.
+OWN_RELEASE ?= 1.1
 WORKLOAD_ON ?= final
-WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)
+WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)/$(OWN_RELEASE)
 WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log
 WORKLOAD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 WORKLOAD_MODELS := $(addprefix rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
-workload_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v) build/$(1)/pnr/results/asap7/$(1)/base/6_final.v)
+ifeq ($(OWN_RELEASE),1.1)
+WORKLOAD_SOURCES := eco-src
+WORKLOAD_RTL_FILES := build/eco/error_index/sim/files.f
+WORKLOAD_BENCH := build/eco/error_index/src/tb/rfu_tb.sv
+else
+WORKLOAD_SOURCES :=
+WORKLOAD_RTL_FILES := build/sim/files.f
+WORKLOAD_BENCH := tb/rfu_tb.sv
+endif
 
 .PHONY: workload-log
-workload-log: build/sim/files.f
+workload-log: $(WORKLOAD_SOURCES) $(if $(filter rtl,$(WORKLOAD_ON)),$(WORKLOAD_RTL_FILES))
 	@mkdir -p $(WORKLOAD_DIR)
 ifeq ($(WORKLOAD_ON),rtl)
-	cp build/sim/files.f $(WORKLOAD_DIR)/files.f
+	cp $(WORKLOAD_RTL_FILES) $(WORKLOAD_DIR)/files.f
 else
 	python3 -c "import sys; sys.path.insert(0, 'signoff/own'); from netlist import cell_models; \
 	  print('\n'.join('-v ' + path for path in cell_models('$(WORKLOAD_CELLS)', '$(WORKLOAD_DIR)/cells_other_vt.v')))" \
 	  > $(WORKLOAD_DIR)/files.f
-	printf '%s\n' $(WORKLOAD_MODELS) $(foreach level,rfu_top rfu_frontend rfu_bank,$(call workload_netlist,$(level))) \
-	  tb/rfu_tb.sv >> $(WORKLOAD_DIR)/files.f
+	printf '%s\n' $(WORKLOAD_MODELS) $(foreach level,rfu_top rfu_frontend rfu_bank,$(call own_netlist,$(level))) \
+	  $(WORKLOAD_BENCH) >> $(WORKLOAD_DIR)/files.f
 endif
 	poppy sim -nospecify --timescale 1ns/1ps -f $(WORKLOAD_DIR)/files.f --top rfu_tb --seed 1 --threads 2 \
 	  +test=workload > $(WORKLOAD_LOG) 2>&1 || { tail -20 $(WORKLOAD_LOG); exit 1; }
