@@ -11,12 +11,37 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS = ["rfu_bank", "rfu_frontend", "rfu_top"]
 PARTITIONS = ["rfu_bank", "rfu_frontend"]
 MODES = ["func", "shift"]
 FLAT_SESSIONS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")]
+
+# Release 1.1 is release 1.0 with the bank changed by ECO error_index. The top
+# keeps its 1.0 netlist, wiring and SPEF, and only its merged GDS is new.
+ECO = "build/eco/error_index"
+RELEASES = {
+    "1.0": {
+        "runs": {"rfu_bank": "rfu_bank", "rfu_frontend": "rfu_frontend", "rfu_top": "rfu_top"},
+        "variants": {"rfu_bank": "base", "rfu_frontend": "base", "rfu_top": "base"},
+        "gds": "build/rfu_top/pnr/results/asap7/rfu_top/base/6_final.gds",
+        "views": {"rfu_bank": "build/rfu_bank/views", "rfu_frontend": "build/rfu_frontend/views",
+                  "rfu_top": "build/rfu_top/views"},
+        "typical": {"rfu_bank": "build/rfu_top/views/rfu_bank_typical.lib",
+                    "rfu_frontend": "build/rfu_top/views/rfu_frontend_typical.lib"},
+    },
+    "1.1": {
+        "runs": {"rfu_bank": "rfu_bank_error_index", "rfu_frontend": "rfu_frontend", "rfu_top": "rfu_top_error_index"},
+        "variants": {"rfu_bank": "error_index", "rfu_frontend": "base", "rfu_top": "base"},
+        "gds": f"{ECO}/rfu_top/6_final.gds",
+        "views": {"rfu_bank": f"{ECO}/rfu_bank/views", "rfu_frontend": "build/rfu_frontend/views",
+                  "rfu_top": f"{ECO}/rfu_top/views"},
+        "typical": {"rfu_bank": f"{ECO}/rfu_top/views/rfu_bank_typical.lib",
+                    "rfu_frontend": "build/rfu_top/views/rfu_frontend_typical.lib"},
+    },
+}
 
 
 def sha256(path):
@@ -27,34 +52,46 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_state(root, level):
-    """Whether the level's whole sign-off run extracted the layout that is here now."""
-    run = root / "build" / "signoff" / level
+def signoff_state(root, run, level):
+    """Whether the level's whole sign-off run extracted the layout that is here now.
+
+    The run's report must name the DEF and GDS of its configuration, and they
+    and every other input in the level's layout folder (such as the database
+    that an ECO starts from) must be unchanged.
+    """
+    folder = root / "build" / "signoff" / run
     for name in ("layout/final.v", "parasitics/SS.spef", "parasitics/FF.spef", "report.json"):
-        if not (run / name).is_file():
-            return False, f"{run / name} is missing", ""
-    report = json.loads((run / "report.json").read_text())
-    layout = {name: digest for name, digest in report.get("inputs", {}).items() if name.startswith(f"build/{level}/pnr/")}
-    if not layout:
-        return False, "the sign-off report names no layout", report.get("verdict", "")
+        if not (folder / name).is_file():
+            return False, f"{folder / name} is missing", ""
+    report = json.loads((folder / "report.json").read_text())
+    verdict = report.get("verdict", "")
+    files = tomllib.loads((root / "signoff" / f"{run}.toml").read_text()).get("files", {})
+    inputs = report.get("inputs", {})
+    for key in ("def", "gds"):
+        if files.get(key) not in inputs:
+            return False, f"the report of {run} does not name its {key.upper()} ({files.get(key)})", verdict
+    layout = {name: digest for name, digest in inputs.items()
+              if name in (files["def"], files["gds"]) or name.startswith(f"build/{level}/pnr/")}
     for name, digest in layout.items():
         path = root / name
         if not path.is_file():
-            return False, f"{name}, read by the sign-off run, is missing", report.get("verdict", "")
+            return False, f"{name}, read by sign-off run {run}, is missing", verdict
         if sha256(path) != digest:
-            return False, f"{name} changed after the sign-off run", report.get("verdict", "")
-    return True, "", report.get("verdict", "")
+            return False, f"{name} changed after sign-off run {run}", verdict
+    return True, "", verdict
 
 
-def parasitics_source(root):
+def parasitics_source(root, release):
     """Sign-off's extraction when it is current for every level, else the layout flow's."""
     verdicts = {}
     for level in LEVELS:
-        current, reason, verdicts[level] = signoff_state(root, level)
+        run = RELEASES[release]["runs"][level]
+        current, reason, verdicts[level] = signoff_state(root, run, level)
         if not current:
-            print(f"handoff: parasitics of the layout flow, since for {level} {reason}", file=sys.stderr)
+            print(f"handoff: release {release} takes the parasitics of the layout flow, since for {level} {reason}",
+                  file=sys.stderr)
             return "flow", {}
-    print("handoff: parasitics of the sign-off runs", file=sys.stderr)
+    print(f"handoff: release {release} takes the parasitics of its sign-off runs", file=sys.stderr)
     return "signoff", verdicts
 
 
@@ -93,17 +130,21 @@ def collect(args):
     build = root / "build"
     out = Path(args.out)
     flat = Path(args.flat)
-    results = {level: build / level / "pnr" / "results" / "asap7" / level / "base" for level in LEVELS}
-    views = {level: build / level / "views" for level in LEVELS}
+    release = RELEASES[args.release]
+    runs = release["runs"]
+    results = {level: build / level / "pnr" / "results" / "asap7" / level / release["variants"][level]
+               for level in LEVELS}
+    views = {level: root / release["views"][level] for level in LEVELS}
     files = []
 
     def add(name, level, run, source):
         files.append((name, level, run, Path(source)))
 
     # Layout
-    add("gds/rfu_top.gds", "rfu_top", "layout flow with the partitions merged", results["rfu_top"] / "6_final.gds")
+    add("gds/rfu_top.gds", "rfu_top", "layout flow with the partitions merged", root / release["gds"])
     for level in LEVELS:
-        add(f"netlist/{level}.v", level, "layout flow", results[level] / "6_final.v")
+        add(f"netlist/{level}.v", level, f"layout flow, variant {release['variants'][level]}",
+            results[level] / "6_final.v")
 
     # Abstracts and timing views
     for level in LEVELS:
@@ -111,19 +152,19 @@ def collect(args):
         for corner in ("slow", "fast"):
             add(f"lib/{level}_{corner}.lib", level, "layout views", views[level] / f"{level}_{corner}.lib")
     for level in PARTITIONS:
-        typical = views["rfu_top"] / f"{level}_typical.lib"
+        typical = root / release["typical"][level]
         if typical.is_file():
             add(f"lib/{level}_typical.lib", level, "typical views written for the top", typical)
 
     # Parasitics
-    source, verdicts = parasitics_source(root)
+    source, verdicts = parasitics_source(root, args.release)
     spef = {}
     for level in LEVELS:
         if source == "signoff":
-            for path in sorted((build / "signoff" / level / "parasitics").glob("*.spef")):
+            extraction = build / "signoff" / runs[level] / "parasitics"
+            for path in sorted(extraction.glob("*.spef")):
                 add(f"spef/{level}.{path.stem}.spef", level, f"sign-off extraction ({verdicts[level]})", path)
-            spef[level] = {corner: build / "signoff" / level / "parasitics" / f"{tag}.spef"
-                           for corner, tag in (("slow", "SS"), ("fast", "FF"))}
+            spef[level] = {corner: extraction / f"{tag}.spef" for corner, tag in (("slow", "SS"), ("fast", "FF"))}
         else:
             add(f"spef/{level}.spef", level, "layout flow extraction", results[level] / "6_final.spef")
             spef[level] = {corner: results[level] / "6_final.spef" for corner in ("slow", "fast")}
@@ -166,26 +207,32 @@ def collect(args):
     if out.exists():
         shutil.rmtree(out)
     rows = []
+
+    def signoff_runs(level):
+        return " ".join(runs[name] for name in level.split())
+
     for name, level, run, source in files:
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, target)
-        rows.append({"file": name, "level": level, "run": run, "source": relative(root, source),
-                     "built": stamp(source), "commit": commit, "tree": tree, "sha256": sha256(target)})
+        rows.append({"file": name, "release": args.release, "level": level, "signoff_run": signoff_runs(level),
+                     "run": run, "source": relative(root, source), "built": stamp(source), "commit": commit,
+                     "tree": tree, "sha256": sha256(target)})
 
     # Verdict lines of the flat timing; each report names the files it read
     verdicts_file = out / "timing" / "flat_timing.txt"
     verdicts_file.write_text("".join(line + "\n" for line in summary))
-    rows.append({"file": "timing/flat_timing.txt", "level": "rfu_top", "run": "flat timing verdicts",
+    rows.append({"file": "timing/flat_timing.txt", "release": args.release, "level": "rfu_top",
+                 "signoff_run": signoff_runs("rfu_top"), "run": "flat timing verdicts",
                  "source": relative(root, flat), "built": stamp(verdicts_file), "commit": commit, "tree": tree,
                  "sha256": sha256(verdicts_file)})
 
     with open(out / "manifest.csv", "w", newline="") as file:
-        writer = csv.DictWriter(file, ["file", "level", "run", "source", "built", "commit", "tree", "sha256"],
-                                lineterminator="\n")
+        writer = csv.DictWriter(file, ["file", "release", "level", "signoff_run", "run", "source", "built", "commit",
+                                       "tree", "sha256"], lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
-    print(f"handoff: {len(rows)} files in {out}, commit {commit[:12]}, tree {tree}")
+    print(f"handoff: release {args.release}, {len(rows)} files in {out}, commit {commit[:12]}, tree {tree}")
 
 
 def main():
@@ -193,8 +240,10 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     source = commands.add_parser("parasitics", help="print signoff or flow, the parasitics that the hand-off takes")
     source.add_argument("--root", required=True)
+    source.add_argument("--release", required=True, choices=sorted(RELEASES))
     gather = commands.add_parser("collect", help="copy the views and write the manifest")
     gather.add_argument("--root", required=True)
+    gather.add_argument("--release", required=True, choices=sorted(RELEASES))
     gather.add_argument("--out", required=True)
     gather.add_argument("--flat", required=True, help="folder of the flat timing logs and reports")
     gather.add_argument("--budgets", required=True, help="port budget table")
@@ -202,7 +251,7 @@ def main():
     args = parser.parse_args()
 
     if args.command == "parasitics":
-        print(parasitics_source(Path(os.path.abspath(args.root)))[0])
+        print(parasitics_source(Path(os.path.abspath(args.root)), args.release)[0])
     else:
         collect(args)
 
