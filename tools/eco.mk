@@ -115,3 +115,14 @@ eco-top: eco-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def
 	  ADDITIONAL_GDS="$(call pnr_results,rfu_frontend)/6_final.gds $(abspath $(ECO_VARIANT_RESULTS))/6_final.gds" \
 	  do-gds > $(ECO_HOME)/rfu_top/gds.log 2>&1
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_GDS)
+
+# Slack of the changed endpoints, before (variant base) and after the ECO,
+# from the flow's final parasitics with both corners loaded
+.PHONY: eco-report
+eco-report: eco-layout
+	for variant in base $(ECO_NAME); do \
+	  $(call pnr_orfs,rfu_bank) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath eco/$(ECO_NAME)/changed_paths.tcl) \
+	    RUN_LOG_NAME_STEM=changed_paths > /dev/null 2>&1 || exit 1; \
+	  grep "ps" $(call pnr_work,rfu_bank)/logs/asap7/rfu_bank/$$variant/changed_paths.log > $(ECO_HOME)/changed_paths.$$variant.txt; \
+	done
+	paste -d'|' $(ECO_HOME)/changed_paths.base.txt $(ECO_HOME)/changed_paths.$(ECO_NAME).txt
