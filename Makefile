@@ -12,6 +12,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -40,30 +41,60 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: toolset bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+ci: toolset bench eco-bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. SIGNOFF_ARGS = --record
-# writes the figures to runs/signoff.csv.
-SIGNOFF_LOGS := build/signoff-logs
+# reads the partitions' reports) and the own checks. Release 1.1, the default,
+# is release 1.0 with the error index ECO applied to the routed bank;
+# SIGNOFF_RELEASE = 1.0 runs the 1.0 configurations on the 1.0 layouts.
+# SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
+SIGNOFF_RELEASE ?= 1.1
+SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
+signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
+signoff_configs_1.1 := rfu_bank_error_index rfu_frontend rfu_top_error_index
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
-  pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def
+  pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
+  $(if $(filter 1.1,$(SIGNOFF_RELEASE)),eco-start-check eco-top)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
 
 signoff: signoff-inputs
+	@test -n "$(signoff_configs_$(SIGNOFF_RELEASE))" || { echo "no release $(SIGNOFF_RELEASE)"; exit 1; }
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	for level in $(LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do \
+	  echo "signoff: $$config"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
-	for level in $(LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; done; \
+	$(MAKE) --no-print-directory own-checks OWN_RELEASE=$(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.1 ]; then \
+	  $(MAKE) --no-print-directory eco-start-check > $(SIGNOFF_LOGS)/start-after.log 2>&1 || status=1; \
+	  echo "release 1.0 start after the ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/start-after.log)"; \
+	fi; \
+	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do echo "$$config: $$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; done; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
 	exit $$status
+
+# The ECO starts from release 1.0: the rebuilt final DEFs, netlists and
+# partition views must be the released files. make signoff checks this before
+# the ECO and again after every run.
+.PHONY: eco-start-check
+eco-start-check:
+	sha256sum --strict -c eco/error_index/release-1.0.sha256
+	@echo "eco-start-check: PASS"
+
+# Clock arrivals of the routed 1.0 bank by branch, depth and place, and hold
+# between early and late sinks, one corner a session (plan, Clock tree)
+.PHONY: clock-spread
+clock-spread: pnr-rfu_bank-final
+	for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(call pnr_results,rfu_bank) \
+	    $(OPENROAD_VIEWER) -exit -no_splash -threads 4 flow/scripts/clock_spread.tcl \
+	    > build/rfu_bank/clock_spread.$$corner.txt 2>&1 || exit 1; \
+	done
+	tail -n 5 build/rfu_bank/clock_spread.SS.txt build/rfu_bank/clock_spread.FF.txt
 
 # Layout pictures in doc/, from the routed layouts of every level
 .PHONY: images
@@ -80,3 +111,37 @@ images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image
 .PHONY: cell-counts
 cell-counts:
 	python3 flow/scripts/cell_counts.py $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(level)/layout/final.def)
+
+# ECO error_index, release 1.1. The patches in eco/error_index/ are applied
+# to a copy of the released RTL, bench and model, and the patched model then
+# writes every test case of the copy again. Only files whose content changed
+# are replaced, so later stages see no new dates.
+ECO := error_index
+ECO_DIR := eco/$(ECO)
+ECO_BUILD := build/eco/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	rm -f $(ECO_SRC).new/tests/cases/*.hex
+	python3 -B $(ECO_SRC).new/model/rfu_cases.py --out $(ECO_SRC).new/tests/cases > /dev/null
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# Function checks of the patched copy: bench at both levels, and coverage and
+# mutants by the top's bench
+.PHONY: eco-bench eco-coverage eco-mutants
+eco-bench: eco-bench-rfu_bank eco-bench-rfu_top
+eco-bench-%: eco-src
+	signoff run signoff/$*_$(ECO).toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*_$(ECO).bench
+eco-coverage: eco-src
+	signoff run signoff/rfu_top_$(ECO).toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_$(ECO).coverage
+eco-mutants: eco-src
+	signoff run signoff/rfu_top_$(ECO).toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_$(ECO).mutants
+
+include tools/eco_sim.mk
