@@ -198,3 +198,82 @@ SRAM-launched stages at SS.
        delay -20 ps instead of -60).
      - Run top-4: the top's floorplan check (strip, taps, one buffer a
        descriptor port), sign-off's electrical check at the top, flat timing
+
+Review of the error index ECO
+-----------------------------
+
+The plan of the release 1.1 ECO (plan, Release 1.1: error index ECO) was
+reviewed before its layout script was written, with timing measured on the
+routed 1.0 bank and a probe of the patch logic connected to its nets. Cases
+worked and found sound: the capture enable's setup (the D net of
+``b3_ecc_error`` has about 390 ps at SS, off the update loop), hold on the new
+D pins (about 40 ps at FF), a clear and a capture never in one cycle and in
+arrival order in adjacent cycles, the read decode without ``b2_valid`` (as in
+the RTL), the unchanged names of the 1.0 registers in the patched synthesis,
+room for the new cells by the register block, the bank's LEF blocking M1 to
+M6 over the whole outline, and the index width at 512 buckets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With every new cell by the register block, the twelve gates that OR
+       the register into ``b3_payload`` stand 26 to 34 um from their flops,
+       and the 1.0 D nets run out to them and back. A probe gave
+       ``b3_payload[6]`` +47 ps at SS instead of +259.
+     - medium
+     - The gate that drives a ``b3_payload`` D pin starts beside that flop.
+       The plan's timing paragraph now counts the OR behind the 1.0 D net.
+     - Run eco-1: slack of ``b3_payload`` bits 31, 30 and 9:0 before and
+       after; sign-off slack of the changed bank
+   * - E-2
+     - The targets table estimated about 40 gates; the patch logic is 56
+       gates and 12 flops, 69 cells with the buffer on ``uncorrectable``.
+       Chain inverters, as step 4 first read, would have made 81, over the
+       goal of 80. The scan enable leaf was missing from the rerouted nets.
+     - medium
+     - The estimate is corrected in the plan and no inverter is added. The
+       goals, written before the first run, stay.
+     - The changed bank's frozen and goals checks
+   * - E-3
+     - The plan said twelve inverting cells keep the chain's polarity. Every
+       scan flop inverts, so twelve more flops already keep it, and an added
+       inverter would stop the floorplan check's chain trace.
+     - minor
+     - The flops are stitched QN to SI with no other cell.
+     - Own check scan-shift on release 1.1 (bank chains 12 cells longer,
+       same inversion)
+   * - E-4
+     - The first 1.1 top configuration and the own checks still read the
+       1.0 bank's GDS, views, netlist and parasitics. Writing the ECO's views
+       over the 1.0 ones would make the 1.0 top read 1.1 views unseen.
+     - medium
+     - The changed bank is the layout variant ``error_index`` with views of
+       its own; the 1.1 configurations and the own checks' release switch
+       name them, and the 1.0 files stay as released.
+     - Whole sign-off of ``rfu_top_error_index``; own checks of release 1.1;
+       the release 1.0 hashes checked before and after the ECO
+   * - E-5
+     - All twelve flops on one clock leaf of the counter make its other sinks
+       about 4 ps later at FF; ``u_regs.lookups[29]`` SI hold fell from
+       +15.5 to +9.5 ps in the probe, below the flow's 10 ps margin.
+     - minor
+     - Each new flop takes the leaf of the counter flop nearest to it, and
+       the chain link is taken between flops on those leaves. The new flops
+       landed by one counter flop, so they share its leaf; the figure is
+       reported.
+     - Run eco-1: worst hold of the changed bank at FF
+   * - E-6
+     - ``more`` is set only while ``valid`` is 1 and both clear together, so
+       a mutant that drops ``error_more ||`` or swaps the clear and capture
+       priority changes nothing that a port can show.
+     - minor
+     - None in the design. Such a mutant, if drawn, is listed as equivalent
+       with this reason.
+     - Mutants of the patched copy
