@@ -96,6 +96,14 @@ clock-spread: pnr-rfu_bank-final
 	done
 	tail -n 5 build/rfu_bank/clock_spread.SS.txt build/rfu_bank/clock_spread.FF.txt
 
+# Picture of the changed bank with the ECO's cells highlighted
+.PHONY: eco-image
+eco-image: eco-layout
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE=build/eco/error_index/layout_bank_eco_full.png \
+	  DEF=$(call pnr_work,rfu_bank)/results/asap7/rfu_bank/error_index/6_final.def \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui eco/error_index/eco_image.tcl > build/eco/error_index/layout_image.log 2>&1
+	convert build/eco/error_index/layout_bank_eco_full.png -resize 640x640 doc/layout_bank_eco.png
+
 # Layout pictures in doc/, from the routed layouts of every level
 .PHONY: images
 images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image
@@ -107,10 +115,11 @@ images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image
 	done
 	cp $(PNR_BUILD)/rfu_top/pnr/layout.png doc/layout_top.png
 
-# Placed cells of each level and of the whole unit, from the sign-off runs' DEFs
+# Placed cells of each level and of the whole unit, from the sign-off runs'
+# DEFs of the release
 .PHONY: cell-counts
 cell-counts:
-	python3 flow/scripts/cell_counts.py $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(level)/layout/final.def)
+	python3 flow/scripts/cell_counts.py $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(filter $(level)%,$(signoff_configs_$(SIGNOFF_RELEASE)))/layout/final.def)
 
 # ECO error_index, release 1.1. The patches in eco/error_index/ are applied
 # to a copy of the released RTL, bench and model, and the patched model then

@@ -34,6 +34,13 @@ synth = "build/eco/error_index/rfu_bank/synth/rfu_bank.v"
 def = "build/rfu_bank/pnr/results/asap7/rfu_bank/error_index/6_final.def"
 gds = "build/rfu_bank/pnr/results/asap7/rfu_bank/error_index/6_final.gds"
 
+# The bank at its own ports: the top's bench cannot see a bank port, such as
+# rsp_valid left high between responses
+[[extra_bench]]
+top = "rfu_bank_tb"
+files = ["tb/rfu_bank_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfu_bank.func.sdc"]
