@@ -77,11 +77,26 @@ eco-layout: pnr-rfu_bank-final $(ECO_PATCH_SYNTH)/rfu_bank_error_index_patch.v $
 	@test -f $(ECO_STAMP)
 
 # Views of the changed bank, one corner a session, from the final SDC without
-# set_driving_cell, as for release 1.0 (pnr-rfu_bank-views)
+# set_driving_cell, as for release 1.0 (pnr-rfu_bank-views). They and the top's
+# merged GDS are written again only when the content of their inputs changes,
+# since the GDS carries its date and a later make handoff must find the files
+# that sign-off read.
 ECO_BANK_VIEWS := $(ECO_HOME)/rfu_bank/views
+ECO_VIEWS_STAMP := $(call pnr_work,rfu_bank)/stamps/eco_$(ECO_NAME)_views.sha256
+ECO_VIEWS_INPUTS = $(addprefix $(ECO_VARIANT_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) \
+  flow/rfu_top/typical_views.tcl eco/$(ECO_NAME)/compare_lef.py tools/eco.mk tools/pnr.mk
 
-.PHONY: eco-views
+.PHONY: eco-views eco-views-build
 eco-views: eco-layout
+	@hash=$$(cat $(ECO_VIEWS_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_HOME)/rfu_top/views/rfu_bank_typical.lib ] && [ "$$hash" = "$$(cat $(ECO_VIEWS_STAMP) 2>/dev/null)" ]; then \
+	  echo "rfu_bank $(ECO_NAME) views: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_VIEWS_STAMP) && $(MAKE) --no-print-directory eco-views-build && echo $$hash > $(ECO_VIEWS_STAMP); \
+	fi
+	@test -f $(ECO_VIEWS_STAMP)
+
+eco-views-build:
 	mkdir -p $(ECO_BANK_VIEWS)
 	cp $(ECO_VARIANT_RESULTS)/6_final.odb $(ECO_VARIANT_RESULTS)/6_views.odb
 	sed -e '/^set_driving_cell/{:join' -e '/\\$$/{N;b join' -e '}' -e 'd' -e '}' \
@@ -105,8 +120,23 @@ eco-views: eco-layout
 ECO_TOP_RESULTS := $(call pnr_work,rfu_top)/results/asap7/rfu_top/$(ECO_NAME)
 ECO_TOP_GDS := $(ECO_HOME)/rfu_top/6_final.gds
 
-.PHONY: eco-top
+ECO_TOP_STAMP := $(call pnr_work,rfu_top)/stamps/eco_$(ECO_NAME)_top.sha256
+ECO_TOP_INPUTS = $(addprefix $(call pnr_results,rfu_top)/,6_final.odb 6_final.def 6_final.v 6_final.sdc) \
+  $(PNR_BUILD)/rfu_top/pnr/final.def $(call pnr_results,rfu_frontend)/6_final.gds $(ECO_VARIANT_RESULTS)/6_final.gds \
+  $(addprefix $(ECO_BANK_VIEWS)/,rfu_bank.lef rfu_bank_slow.lib rfu_bank_fast.lib) flow/rfu_top/config.mk tools/eco.mk tools/pnr.mk
+
+.PHONY: eco-top eco-top-build
 eco-top: eco-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def
+	@mkdir -p $(call pnr_work,rfu_top)/stamps
+	@hash=$$(cat $(ECO_TOP_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_TOP_GDS) ] && [ "$$hash" = "$$(cat $(ECO_TOP_STAMP) 2>/dev/null)" ]; then \
+	  echo "rfu_top $(ECO_NAME): inputs unchanged"; \
+	else \
+	  rm -f $(ECO_TOP_STAMP) && $(MAKE) --no-print-directory eco-top-build && echo $$hash > $(ECO_TOP_STAMP); \
+	fi
+	@test -f $(ECO_TOP_STAMP)
+
+eco-top-build:
 	rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) $(call pnr_work,rfu_top)/logs/asap7/rfu_top/$(ECO_NAME)
 	cp $(call pnr_results,rfu_top)/6_final.odb $(call pnr_results,rfu_top)/6_final.def \
 	  $(call pnr_results,rfu_top)/6_final.v $(call pnr_results,rfu_top)/6_final.sdc $(ECO_TOP_RESULTS)/
