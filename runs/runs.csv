@@ -34,3 +34,8 @@ top-4,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"top inputs 20 ps early 
 release-1.0,rfu_bank,signoff,0.0325,0,0.0098,4 tracks,0,4649,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS"
 release-1.0,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS"
 release-1.0,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"make signoff from a clean checkout of 168f0c9, --record: SIGNOFF PASS; release bars PASS; own checks PASS; make handoff"
+eco-1,rfu_bank,signoff,0.0325,0,0.0098,not reported (incremental),0,4658,"error index ECO on the routed 1.0 bank: 69 cells added, none moved or removed, 114 nets rerouted; whole sign-off of rfu_bank_error_index: every check passes but record (no row yet)"
+eco-1,rfu_top,signoff,0.1238,0,0.0093,18 tracks (1.0 layout),0,60855,"top with four changed banks, --only logic,layout,timing,project: frozen passes (no change); power, ir, levels and goals wait for the bank's whole run"
+release-1.1,rfu_bank,signoff,0.0325,0,0.0098,not reported (incremental),0,4658,"make signoff from a clean checkout of d515b3d, --record: rfu_bank_error_index SIGNOFF PASS; frozen 69 added, 0 moved, 0 removed, 114 rerouted"
+release-1.1,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"make signoff from a clean checkout of d515b3d, --record: SIGNOFF PASS (the 1.0 configuration, unchanged)"
+release-1.1,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"make signoff from a clean checkout of d515b3d, --record: rfu_top_error_index SIGNOFF PASS; own checks PASS on the 1.1 layouts; release 1.0 hashes equal before and after"

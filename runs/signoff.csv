@@ -15,6 +15,22 @@ rfu_bank,setup_slack_ns,0.032547
 rfu_bank,synth_cells,17491
 rfu_bank,timed_endpoints,14966
 rfu_bank,wire_length_um,100927
+rfu_bank_error_index,bench_descriptors_per_cycle,1
+rfu_bank_error_index,bench_latency_cycles,16
+rfu_bank_error_index,bench_latency_spread_cycles,0
+rfu_bank_error_index,bench_lookups_per_cycle,4
+rfu_bank_error_index,cell_area_um2,2794.48
+rfu_bank_error_index,core_area_um2,7646.04
+rfu_bank_error_index,die_area_um2,8037.6
+rfu_bank_error_index,excepted_endpoints,0
+rfu_bank_error_index,exceptions,2
+rfu_bank_error_index,hold_slack_ns,0.009791
+rfu_bank_error_index,period_ns,1
+rfu_bank_error_index,power_mw,50.9867
+rfu_bank_error_index,setup_slack_ns,0.032539
+rfu_bank_error_index,synth_cells,17517
+rfu_bank_error_index,timed_endpoints,15014
+rfu_bank_error_index,wire_length_um,101600
 rfu_frontend,bench_descriptors_per_cycle,1
 rfu_frontend,bench_latency_cycles,16
 rfu_frontend,bench_latency_spread_cycles,0
@@ -47,3 +63,19 @@ rfu_top,setup_slack_ns,0.123814
 rfu_top,synth_cells,5410
 rfu_top,timed_endpoints,11168
 rfu_top,wire_length_um,112990
+rfu_top_error_index,bench_descriptors_per_cycle,1
+rfu_top_error_index,bench_latency_cycles,16
+rfu_top_error_index,bench_latency_spread_cycles,0
+rfu_top_error_index,bench_lookups_per_cycle,4
+rfu_top_error_index,cell_area_um2,1516.51
+rfu_top_error_index,core_area_um2,59772
+rfu_top_error_index,die_area_um2,60855
+rfu_top_error_index,excepted_endpoints,0
+rfu_top_error_index,exceptions,2
+rfu_top_error_index,hold_slack_ns,0.00932
+rfu_top_error_index,period_ns,1
+rfu_top_error_index,power_mw,239.338
+rfu_top_error_index,setup_slack_ns,0.123814
+rfu_top_error_index,synth_cells,5410
+rfu_top_error_index,timed_endpoints,11168
+rfu_top_error_index,wire_length_um,112990
