@@ -290,19 +290,19 @@ shift. It opens the clock gates and holds the memory enables low, so shift
 never reads or writes a memory. Each scan cell gives the complement of its
 input, so a chain of odd length returns the pattern inverted.
 
-=============  =====================================  =====  ===========
-Top chains     Cells from                             Cells  Output
-=============  =====================================  =====  ===========
-0, 1           the top's corridor                     1,169  inverted
-2 to 5         ``u_frontend`` chains 0 to 3           376    as shifted in
-6, 7           ``u_bank0`` chains 0, 1                1,697  inverted
-8, 9           ``u_bank1`` chains 0, 1                1,697  inverted
-10, 11         ``u_bank2`` chains 0, 1                1,697  inverted
-12, 13         ``u_bank3`` chains 0, 1                1,697  inverted
-=============  =====================================  =====  ===========
+==============  =====================================  =====  ===========
+Top chains      Cells from                             Cells  Output
+==============  =====================================  =====  ===========
+0, 1            the top's corridor                     1,169  inverted
+2 to 5          ``u_frontend`` chains 0 to 3           376    as shifted in
+6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,709  inverted
+7, 9, 11, 13    chain 1 of ``u_bank0`` to ``u_bank3``  1,697  inverted
+==============  =====================================  =====  ===========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths are
-those traced by run top-4's own scan check. Within a level the scan cells are
+those of release 1.1, traced by the own scan check of run release-1.1. In
+release 1.0 chain 0 of each bank had 1,697 cells, and the ECO added the
+twelve flops of the error index register to it. Within a level the scan cells are
 ordered along a serpentine of horizontal bands and cut into chains of equal
 length, so the order of cells in a chain follows placement and must be read
 from the final netlist.
@@ -393,7 +393,11 @@ full:
   cells' pins and no device was extracted.
 - Three of 30 mutants over the whole design and two of 20 in control logic
   survive the testbench. Run record mutants-2 reads each of them and finds
-  none that changes anything at the ports or registers.
+  none that changes anything at the ports or registers. Release 1.1 draws the
+  same mutants (run record mutants-3). An extra draw found that the top's
+  bench cannot see a bank's ``rsp_valid`` held high between responses; the
+  bank-port bench of the changed bank's sign-off catches it, but an extra
+  bench does not count at the release bars.
 
 Release 1.0
 -----------
@@ -412,3 +416,38 @@ reports and the workload log, with a manifest that gives each file's SHA-256.
 Nothing is open. What rests on estimates or samples is listed above, and the
 "Release 1.0" run record gives the release bars and the rest. Where that
 record and these notes differ, the record holds.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 35aadbf. It adds one bank register, the error index
+at address 11 (interface specification, Error index), which gives software
+that scrubs the buckets the index of the first bucket that returned
+``ecc_error`` since the last clear. In release 1.0 that address reads 0. It was made as an ECO on
+the routed 1.0 bank (run record eco-1), so the front end and the top's own
+layout are those of 1.0. For the chip this means:
+
+- The block's pins, outline and LEF do not change, and neither do the
+  partitions' LEF files: the bank's is the 1.0 file byte for byte. The
+  floorplan, pin assignment and routing to the block stay as they are.
+- The bank holds 69 more cells (12 scan flops and 57 gates and buffers) by
+  its register block, and all four copies are the same changed bank. The
+  block's GDS is merged again with the changed bank, and the bank's final
+  netlist and SPEF are new.
+- The bank's slow, fast and typical Liberty are new files. Their port arcs
+  moved by at most 0.33 ps. The block's own Liberty is written again with
+  them, and its LEF is the 1.0 file.
+- Chain 0 of each bank is twelve cells longer (see Scan), and the chain
+  still returns the pattern inverted.
+- Timing, power and IR drop are those of 1.0 within the figures' last digit
+  (the bank draws 51.0 mW, with setup +32.5 ps and hold +9.8 ps).
+
+``make handoff`` writes the views of release 1.1 to ``build/handoff/1.1``,
+with a manifest that names the release and the sign-off run of each file.
+The 1.0 views are still written with ``OWN_RELEASE=1.0``. Run release-1.1,
+``make signoff`` with the release bars from a clean checkout, gave SIGNOFF
+PASS for the changed bank, the front end and the top, every own check passed
+on the 1.1 layouts, and nothing is open. The "Release 1.1" run record gives
+the verdicts, the hand-off and what was not run. Where that record and these
+notes differ, the record holds.
+

@@ -36,7 +36,9 @@ flops that the twelve OR gates feed. All twelve flops landed by the counter
 flop ``u_regs.uncorrectable[10]`` and share its clock leaf. They sit in the
 bank's chain 0 between ``u_regs.commits[5]`` and ``u_regs.commits[4]``,
 which are on the same leaf. Detailed routing of the new and touched nets
-ended with no violation, and filler was placed again.
+ended with no violation, and filler was placed again. The ECO is repeatable:
+its final DEF had the same SHA-256 (``14c7860b...``) in the work tree and in
+the clean clones of both release 1.1 runs, at 8, 6 and 5 threads.
 
 Sign-off of the changed bank
 ----------------------------
@@ -74,7 +76,8 @@ Slack before and after
 The bank's worst slack did not move: setup +32.5 ps at SS and hold +9.8 ps
 at FF in sign-off, as in release 1.0, both on paths that the ECO does not
 touch. The changed endpoints, from the flow's final parasitics with both
-corners loaded (``make eco-report``):
+corners loaded (``make eco-report``, excerpt
+``runs/excerpts/changed-paths.eco-1.txt``):
 
 ======================  ======================  ======================
 Endpoint                1.0 setup / hold (ps)   1.1 setup / hold (ps)

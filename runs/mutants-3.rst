@@ -65,10 +65,26 @@ Survivor 3 breaks a rule of the specification: at the bank's ports, every
 see a bank port, because a bench may not reach inside the design. We checked
 the reading with a local copy (monitor not kept). With ``rsp_valid`` held
 high outside responses, bank 0 showed ``rsp_valid`` high in 2,112 idle cycles
-of ``ecc_inject`` with the other outputs at 0, and all twelve runs passed. A
-test needs a bench at the bank's ports, an extra bench of ``rfu_bank`` in the
-bank's sign-off configuration. That is a change of the configuration and was
-not made here. The logic is from release 1.0.
+of ``ecc_inject`` with the other outputs at 0, and all twelve runs passed. The
+logic is from release 1.0.
+
+The better test is a bench at the bank's own ports, ``tb/rfu_bank_tb.sv``,
+which the changed bank's configuration runs as an extra bench. It drives
+every bank operation with gaps from a fixed seed, with two 3-cycle resets,
+against a reference written from the interface specification, and compares
+all of ``rsp_*`` in every cycle. On the patched RTL it passes. With the
+mutant's change made by hand in a copy, its run fails at the first idle
+cycle:
+
+::
+
+   run seed=1 of rfu_bank_tb does not pass: BENCH FAIL, after: MISMATCH cycle 3: valid 1 slot 0 status 0 data 00000000, expected valid 0 ...
+
+The bank's seed-2 draw with the extra bench then caught all 30 mutants and
+all 20 in control logic, survivor 3 by ``rfu_bank_tb.seed=1``. An extra bench
+counts only in the coverage and mutants checks, and not at the release bars,
+which judge the top's bench alone, so at a release survivor 3 would still
+survive there.
 
 Test added
 ----------
@@ -161,8 +177,8 @@ What stays listed
 -----------------
 
 The survivors above stay listed with their reasons. Survivor 3 of the seed 2
-draw needs a bench at the bank's ports, which the configuration does not
-have. With ``BUCKETS_PER_BANK`` = 512, index bit 9 must read 0. No run checks
+draw is caught by the bank-port bench, which counts outside the release bars
+only. With ``BUCKETS_PER_BANK`` = 512, index bit 9 must read 0. No run checks
 this, because the design is built with 1,024 buckets and the bench may not
 override a parameter. The model masks the index to the bucket count, so its
 cases would expect it.
