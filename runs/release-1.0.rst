@@ -106,7 +106,7 @@ compared beyond that, since the first run's files went with the restart.
 What did not run or is estimated
 --------------------------------
 
-- The ``lock`` check had no ``../shared/lock`` to compare with in the clean
+- The ``lock`` check had no locked files to compare with in the clean
   folder, so it reads N/A there. ``signoff lock`` in the working tree at the
   same commit passed.
 - DRC ran on the command's sample of windows: 36 of 96 in the bank, 36 of
