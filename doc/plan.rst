@@ -672,3 +672,190 @@ Synthesis of the patch logic later gave 56 gates beside the 12 flops, so
 with the buffer on ``uncorrectable`` the ECO adds 69 cells, still within the
 goal. The estimate of about 40 gates had left out the inverters that the
 QN-only flops and the inverted inputs need.
+
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.1 has no spare cells, so once its base layers are made, any fix
+needs new masks for every layer. Release 1.2 puts clusters of spare cells
+into free sites of the routed 1.1 layout of the bank, the front end and the
+top, so that a later fix can be made by changing metal and vias only. No 1.1
+cell moves, so timing, pins and outlines stay as they were signed off, and
+the top's layout does not change around the partitions.
+
+Cluster
+~~~~~~~
+
+A usual metal fix needs a few gates and perhaps a flop, for example a missed
+qualifier on an enable (an AND-OR and an inverter), a pipeline bit that
+needs one more register, or a polarity fix. The error index ECO was a large
+change by this measure (12 flops, 56 gates and one buffer), and it would
+take the spare flops of six clusters and the gates of about five. A cluster
+therefore holds one or two of each function that such fixes are built from,
+all RVT at small drive, like the rest of the logic:
+
+=============  ==========================  =====  ===========
+Kind           Cell                        Count  Width (um)
+=============  ==========================  =====  ===========
+``sdff``       ``SDFHx1_ASAP7_75t_R``      2      1.350
+``inv``        ``INVx1_ASAP7_75t_R``       2      0.162
+``nand2``      ``NAND2x1_ASAP7_75t_R``     2      0.324
+``nor2``       ``NOR2x1_ASAP7_75t_R``      2      0.324
+``aoi21``      ``AOI21x1_ASAP7_75t_R``     1      0.432
+``oai21``      ``OAI21x1_ASAP7_75t_R``     1      0.432
+``xnor2``      ``XNOR2x1_ASAP7_75t_R``     1      0.648
+``buf``        ``BUFx2_ASAP7_75t_R``       1      0.270
+``tielo``      ``TIELOx1_ASAP7_75t_R``     1      0.162
+=============  ==========================  =====  ===========
+
+That is 12 spare cells and one tie cell, 6.26 um of row (1.69 um2). The flop
+is the scan flop that every register of the design uses, so a spare flop can
+take a functional register's place and later join a chain. The cells are the
+x1 sizes rather than the ``xp`` ones, because the flow keeps ``xp`` cells out
+of the design and we want spares that the router already reaches well. A
+NAND2 or NOR2 with one input tied also serves as an inverter, and the
+XNOR2 with an inverter gives an XOR.
+
+Count
+~~~~~
+
+Each level gets spares for about 2% of its logic cells, the usual amount for
+a block that is expected to need only small fixes. That gives every level
+at least 16 clusters (32 flops and 160 gates), about five times the largest
+fix we expect, and at 1.69 um2 a cluster it adds well under one point of
+utilization, which the routed layouts have to spare. The count of clusters is
+the logic cell count of release 1.1 times 2%, divided by the 12 spare cells
+of a cluster and rounded to the nearest whole number:
+
+================  ===========  ========  ===========  =======  ==========
+Level             Logic cells  Clusters  Cells added  Area     Utilization
+================  ===========  ========  ===========  =======  ==========
+``rfu_bank``      19,602       33        429          55.8     +0.7 point
+``rfu_frontend``  9,318        16        208          27.1     +0.2 point
+``rfu_top``       10,989       18        234          30.4     +0.1 point
+================  ===========  ========  ===========  =======  ==========
+
+Areas are in um2, and utilization is counted over each level's core (the
+top's over its core less the partitions). The four banks are copies, so the
+unit gets 132 bank clusters in all.
+
+Placement
+~~~~~~~~~
+
+The clusters are spread in proportion to the registers, because a fix most
+often changes what a register takes in or holds. The cluster centres are
+found by k-medians over the register positions (Manhattan distance), started
+from the register nearest the mean position and then each register farthest
+from the centres chosen so far, so that isolated register groups get a
+cluster too. Thirty rounds settle the centres, and the result depends only on
+the layout. Clock gates are not counted as registers.
+
+Spares never stand where the layout needs its room:
+
+- within 3 um of an SRAM macro, where the macro's M4 pins are reached and the
+  hold buffers of its inputs stand;
+- within 2 um of a partition's core edge, where its pins are reached;
+- at the top, anywhere outside the corridor (the port-buffer strip and the
+  channels between the partitions), in the monitor keep-out and 2 um around
+  it, and in the fences of the request registers, the crossbar and the
+  result registers, which are the most crowded rows of the top.
+
+A centre that falls into such an area is moved to the nearest point outside
+it. The cells of a cluster start side by side at the centre, and are
+legalized into free sites with every 1.1 cell locked and the areas above
+covered by placement blockages for the duration. Filler and decap cells are
+taken out first and put back after.
+
+The placement target is the largest Manhattan distance from any register to
+the nearest cluster that still has a free spare flop, measured on the final
+layout between cell centres. It is 20 um in each partition and 30 um at the
+top. At 20 um a spare flop wired to any register's D or Q takes at most about
+40 um of new wire, which adds at most about 20 ps at SS on M2 and M3. The
+top's registers lie along 220 um of corridor, with a few isolated groups at
+the corridor's ends and beside the keep-out, so it gets 30 um. Estimated on
+the 1.1 layouts with the rule above, the largest distance is about 13 um in
+the bank, 16 um in the front end and 27 um at the top.
+
+Inputs, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of every spare cell is tied low through its cluster's tie cell:
+the data, scan input, scan enable and clock pins of the flops included. No
+spare input floats, and no spare is driven from a functional net or from the
+rail directly. The tie cell drives 27 input pins, about 24 fF with its short
+net, and it has no timing arc or capacitance limit in the library, since its
+output only holds a level. The spare outputs are left open, so a spare loads
+no functional net and adds no path to time.
+
+The spare flops do not join a scan chain. A chain through them would change
+the 1.1 chains and their lengths, reroute 1.1 scan nets in every region, and
+a flop with its clock tied could not shift anyway. A fix that uses a spare
+flop connects its clock to the nearest leaf of the clock tree, its scan
+input and output into the chain link beside it, and its scan enable to the
+nearest copy of ``scan_en``, as the error index ECO did. Because every spare
+clock pin is tied and not on the tree, the clock tree is unchanged: no sink
+is added, and no buffer or leaf wire of the tree moves.
+
+Routing
+~~~~~~~
+
+Only the tie nets are new. They are routed by incremental global routing and
+then detailed routing, each within its cluster's few microns, on M1 to M3.
+Every 1.1 wire stays as it is unless the router has to move a neighbour to
+make room. We expect at most two such neighbours a cluster.
+
+Names
+~~~~~
+
+Every spare cell is named ``spare_<level>_c<cluster>_<kind>_<n>``, with the
+level ``bank``, ``frontend`` or ``top``, the cluster number in two digits
+from 00, the kind from the table above and ``n`` counting from 0 in the
+cluster (``spare_bank_c07_nand2_1``). The tie cell is
+``spare_<level>_c<cluster>_tielo_0`` and its net
+``spare_<level>_c<cluster>_tie``. A later ECO finds the free spares of a kind
+near a point by a name match on the database, and a spare in use is one
+whose output is on a net.
+
+Effect on timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No 1.1 path gains a pin, so setup and hold change only where the router moves
+a neighbouring wire, by a few picoseconds at most. The record's tolerance
+applies to the worst slack of every mode and corner. By the library's
+state-independent leakage figures, a cluster leaks about 1.6 nW at the
+typical corner, about 54 nW for the bank's 33, against the bank's 51 mW, so
+the power and IR figures of 1.1 stay as they were at their printed
+resolution.
+
+Checks
+~~~~~~
+
+A short script of our own reads each level's final DEF, lists the spare cells
+(name, cell, cluster, centre) for the hand-off, and measures the distance
+target. It fails where the target is missed, where a spare input is on no net
+or on a net that its own cluster's tie cell does not drive, where a tie net
+reaches anything but its cluster's spare inputs, where a spare output drives
+anything, and where a cluster differs from the table above. The bank, front
+end and top of release 1.2 are signed off under configurations of their own
+with a frozen table against the 1.1 final layout: ports, pins, pin order,
+outline, placement and clock tree kept.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+These are written before the first run and are the goals of the frozen
+check in each level's configuration.
+
+================  ===========  =============  =============  ==============
+Level             cells_added  cells_moved,   nets_rerouted  Distance
+                                removed,
+                                resized
+================  ===========  =============  =============  ==============
+``rfu_bank``      429 at most  0              99 at most     20 um at most
+``rfu_frontend``  208 at most  0              48 at most     20 um at most
+``rfu_top``       234 at most  0              54 at most     30 um at most
+================  ===========  =============  =============  ==============
+
+The rerouted nets are the clusters' tie nets and up to two neighbours a
+cluster. The partitions' LEF pins and outlines must equal release 1.1's.
