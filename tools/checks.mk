@@ -11,12 +11,17 @@ OWN_LEF := $(FLOW_HOME)/platforms/asap7/lef
 OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
 
 # Release under check: its sign-off run and layout variant of each level, the
-# bank's abstract and the top's final DEF. Release 1.1 changes only the bank
-# (ECO error_index). The top keeps the netlist and wiring of 1.0, so its flow
-# files stay those of variant base. The top's DEF is the one that its sign-off
+# partitions' abstracts and the top's final DEF. Release 1.1 changes only the
+# bank (ECO error_index). The top keeps the netlist and wiring of 1.0, so its
+# flow files stay those of variant base. Release 1.2 adds spare cells to every
+# level (variant spare_cells). The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
 OWN_RELEASE ?= 1.1
+OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
+own_run_rfu_frontend := rfu_frontend
+own_variant_rfu_frontend := base
+own_variant_rfu_top := base
 ifeq ($(OWN_RELEASE),1.0)
 own_run_rfu_bank := rfu_bank
 own_run_rfu_top := rfu_top
@@ -29,12 +34,19 @@ own_run_rfu_top := rfu_top_error_index
 own_variant_rfu_bank := error_index
 OWN_BANK_LEF := $(OWN_ROOT)/build/eco/error_index/rfu_bank/views/rfu_bank.lef
 OWN_TOP_DEF := $(OWN_ROOT)/build/eco/error_index/rfu_top/final.def
+else ifeq ($(OWN_RELEASE),1.2)
+own_run_rfu_bank := rfu_bank_spare_cells
+own_run_rfu_frontend := rfu_frontend_spare_cells
+own_run_rfu_top := rfu_top_spare_cells
+own_variant_rfu_bank := spare_cells
+own_variant_rfu_frontend := spare_cells
+own_variant_rfu_top := spare_cells
+OWN_BANK_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_bank/views/rfu_bank.lef
+OWN_FRONTEND_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+OWN_TOP_DEF := $(OWN_ROOT)/build/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
 else
-$(error OWN_RELEASE is 1.0 or 1.1, not "$(OWN_RELEASE)")
+$(error OWN_RELEASE is 1.0, 1.1 or 1.2, not "$(OWN_RELEASE)")
 endif
-own_run_rfu_frontend := rfu_frontend
-own_variant_rfu_frontend := base
-own_variant_rfu_top := base
 OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 
 # Final netlist and parasitics of a level, and the top's final DEF: sign-off's
@@ -47,7 +59,7 @@ own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
 own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
-OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share
+OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2,$(OWN_RELEASE)),spare-cells)
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
@@ -114,9 +126,56 @@ floorplan-targets:
 	  --top-def $(own_top_def) --tech-lef $(OWN_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(OWN_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram_256x64,--lef $(OWN_LEF)/$(macro).lef) \
-	  --lef $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef --lef $(OWN_BANK_LEF) \
+	  --lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF) \
 	  --top-check $(OWN_ROOT)/flow/rfu_top/check_top.py --top-config $(OWN_ROOT)/flow/rfu_top/config.mk
 
 ir-share:
 	@python3 $(OWN_SCRIPTS)/ir_share.py --top $(call own_signoff,rfu_top)/report.json \
 	  --partition $(call own_signoff,rfu_bank)/report.json --partition $(call own_signoff,rfu_frontend)/report.json
+
+# Spare cells of release 1.2: the hand-off's lists and the distance targets
+# of the plan (Release 1.2: spare cells)
+OWN_CELL_LEFS := $(OWN_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(OWN_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(addprefix $(OWN_LEF)/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+own_spare_target_rfu_bank := 20
+own_spare_target_rfu_frontend := 20
+own_spare_target_rfu_top := 30
+own_spare_name_rfu_bank := bank
+own_spare_name_rfu_frontend := frontend
+own_spare_name_rfu_top := top
+own_def = $(if $(filter rfu_top,$(1)),$(own_top_def),$(firstword $(wildcard $(call own_signoff,$(1))/layout/final.def) $(call own_flow,$(1))/6_final.def))
+own_spare_args = $(call own_def,$(1)) --level $(own_spare_name_$(1)) $(addprefix --lef ,$(OWN_CELL_LEFS)) \
+  $(if $(filter rfu_top,$(1)),--lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF)) --target-um $(own_spare_target_$(1))
+
+.PHONY: spare-cells spare-cells-bad
+spare-cells:
+	@mkdir -p $(OWN_BUILD)/spare
+	@failed=""; \
+	for level in $(OWN_LEVELS); do \
+	  case $$level in \
+	    rfu_bank) args="$(call own_spare_args,rfu_bank)";; \
+	    rfu_frontend) args="$(call own_spare_args,rfu_frontend)";; \
+	    rfu_top) args="$(call own_spare_args,rfu_top)";; \
+	  esac; \
+	  python3 $(OWN_SCRIPTS)/spare_cells.py $$args --list $(OWN_BUILD)/spare/spare_cells_$$level.csv \
+	    > $(OWN_BUILD)/spare/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep "largest distance\|: PASS\|: FAIL" $(OWN_BUILD)/spare/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare-cells: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells: PASS"
+
+# The check seen failing on bad copies of each level's DEF
+spare-cells-bad:
+	@mkdir -p $(OWN_BUILD)/spare_bad
+	@failed=""; \
+	for level in $(OWN_LEVELS); do \
+	  case $$level in \
+	    rfu_bank) args="$(call own_spare_args,rfu_bank)";; \
+	    rfu_frontend) args="$(call own_spare_args,rfu_frontend)";; \
+	    rfu_top) args="$(call own_spare_args,rfu_top)";; \
+	  esac; \
+	  python3 $(OWN_SCRIPTS)/spare_cells_bad.py $$args --work $(OWN_BUILD)/spare_bad/$$level \
+	    > $(OWN_BUILD)/spare_bad/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -n 7 $(OWN_BUILD)/spare_bad/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare-cells-bad: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells-bad: PASS"
+
