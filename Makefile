@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/spare.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -41,7 +42,7 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: toolset bench eco-bench coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 coverage mutants synth check-floorplan equiv-placed-rfu_bank early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
