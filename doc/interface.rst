@@ -142,6 +142,42 @@ Op   Name                   Action
 Operations 10 to 15 have no effect and return ``ok`` with data 0. The front
 end never issues them.
 
+Bank reset
+^^^^^^^^^^
+
+The bank registers ``rst_n`` twice before its own logic sees it, as every
+partition does (see Reset). Take the bank's ``rst_n`` low in cycles ``f`` to
+``f + L - 1`` and high again from cycle ``r = f + L``. The bank's logic is
+then in reset in cycles ``f + 2`` to ``r + 1``. The minimum ``L`` at the bank
+is the unit's, 3 cycles.
+
+======================  =====================================================================
+Request in cycle        Outcome
+======================  =====================================================================
+``f - 5`` or earlier    normal, with its response 7 cycles later
+``f - 4`` to ``f + 1``  no response, and the state that it touches must be treated as unknown
+``f + 2`` to ``r + 1``  ignored, with no response and no effect
+``r + 2`` or later      accepted, with its response 7 cycles later
+======================  =====================================================================
+
+So up to three responses leave after ``rst_n`` falls, in cycles ``f`` to
+``f + 2``. From cycle ``f + 3`` every ``rsp_*`` output is 0 until the
+response of the first request after the reset, in cycle ``r + 9`` at the
+earliest. After power-up the ``rsp_*`` outputs are unknown up to cycle
+``f + 2``. Note that requests in cycles ``r`` and ``r + 1`` are still
+ignored, although ``rst_n`` is already high.
+
+In the unit the bank's ``rst_n`` comes from the top's reset register, so its
+``f`` and ``r`` are the top's ``f + 2`` and ``r + 2`` and ``L`` is the same at
+both levels. The bank's logic is in reset from the top's ``f + 4``, the
+partition cycle given under Reset. Its last responses, in the top's cycles
+``f + 2`` to ``f + 4``, belong to descriptors that give no result, and they
+are dropped because the top's response registers are held in reset in the
+top's cycles ``f + 2`` to ``r + 1``. That covers all three only when ``L`` is
+at least 3. The bank accepts requests again from the top's ``r + 4``, the
+cycle of the first descriptor accepted at the top, whose request reaches the
+bank in ``r + 11``.
+
 Descriptor
 ----------
 
