@@ -32,6 +32,27 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH")
 
 
+SPARE_FLOP = re.compile(r"(?:^|/)spare_(bank|frontend|top)_c(\d\d)_sdff_\d+$")
+
+
+def tied_spare(flat, index):
+    """A spare flop stays off the chains only with D, SI, SE and CLK on its own cluster's tie net."""
+    _, name, pins = flat.cells[index]
+    match = SPARE_FLOP.search(name)
+    if not match:
+        return False
+    nets = {flat.find(pins[pin]) for pin in ("D", "SI", "SE", "CLK") if pin in pins}
+    if len(nets) != 1 or not all(pin in pins for pin in ("D", "SI", "SE", "CLK")):
+        return False
+    prefix = name[: len(name) - len(match.group(0).lstrip("/"))]
+    tie = f"{prefix}spare_{match.group(1)}_c{match.group(2)}_tielo_0"
+    ties = getattr(flat, "spare_ties", None)
+    if ties is None:
+        ties = {other: other_pins for cell, other, other_pins in flat.cells if cell.startswith("TIELO")}
+        flat.spare_ties = ties
+    return tie in ties and "L" in ties[tie] and flat.find(ties[tie]["L"]) in nets
+
+
 def next_stops(flat, loads, outputs, net, taken):
     """Scan inputs and scan_out bits reached from a net through buffers and inverters, with their inversion."""
     stops, pending, seen = [], [(flat.find(net), 0)], set()
@@ -91,7 +112,11 @@ def trace(flat, level):
     if broken:
         fail(level, f"chains {', '.join(map(str, broken))} do not run from scan_in to their own scan_out")
     flops = [index for index, (cell, _, _) in enumerate(flat.cells) if is_scan_flop(cell)]
-    missing = [flat.cells[index][1] for index in flops if index not in taken]
+    off_chain = [index for index in flops if index not in taken]
+    spares = [index for index in off_chain if tied_spare(flat, index)]
+    missing = [flat.cells[index][1] for index in off_chain if index not in spares]
+    if spares:
+        print(f"scan-shift {level}: {len(spares)} spare flops off the chains, each tied to its cluster's tie cell")
     if missing:
         fail(level, f"{len(missing)} of {len(flops)} scan flops on no chain, such as {missing[0]}")
     plain = [name for cell, name, _ in flat.cells if re.match(r"^(DFF|DHL|DLL|SDFL|ASYNC)", cell)]
