@@ -3,7 +3,8 @@
 # partitions' views. The layout variant of every level is spare_cells.
 
 SPARE := spare_cells
-SPARE_HOME := build/eco/$(SPARE)
+SPARE_VARIANT ?= $(SPARE)
+SPARE_HOME := build/eco/$(SPARE_VARIANT)
 SPARE_LEVELS := rfu_bank rfu_frontend rfu_top
 
 # Release 1.1 start of each level: the bank of the error index ECO, the front
@@ -18,14 +19,19 @@ spare_name_rfu_bank := bank
 spare_name_rfu_frontend := frontend
 spare_name_rfu_top := top
 
-spare_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(SPARE)
+# Distance targets of the plan (Release 1.2: spare cells, Placement)
+spare_target_rfu_bank := 20
+spare_target_rfu_frontend := 20
+spare_target_rfu_top := 30
+
+spare_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(SPARE_VARIANT)
 spare_views = $(SPARE_HOME)/$(1)/views
-spare_stamp = $(call pnr_work,$(1))/stamps/$(SPARE)_$(2).sha256
+spare_stamp = $(call pnr_work,$(1))/stamps/$(SPARE_VARIANT)_$(2).sha256
 
 # The top reads the partitions' 1.2 views and merges their 1.2 GDS
-spare_orfs_rfu_bank = $(call pnr_orfs,rfu_bank) FLOW_VARIANT=$(SPARE)
-spare_orfs_rfu_frontend = $(call pnr_orfs,rfu_frontend) FLOW_VARIANT=$(SPARE)
-spare_orfs_rfu_top = $(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SPARE) \
+spare_orfs_rfu_bank = $(call pnr_orfs,rfu_bank) FLOW_VARIANT=$(SPARE_VARIANT)
+spare_orfs_rfu_frontend = $(call pnr_orfs,rfu_frontend) FLOW_VARIANT=$(SPARE_VARIANT)
+spare_orfs_rfu_top = $(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SPARE_VARIANT) \
   BANK_VIEWS=$(abspath $(call spare_views,rfu_bank)) FRONTEND_VIEWS=$(abspath $(call spare_views,rfu_frontend)) \
   ADDITIONAL_GDS="$(abspath $(call spare_results,rfu_frontend))/6_final.gds $(abspath $(call spare_results,rfu_bank))/6_final.gds"
 
@@ -43,21 +49,21 @@ spare-layout-$(1): $(spare_start_target_$(1)) $(if $(filter rfu_top,$(1)),spare-
 	@mkdir -p $(call pnr_work,$(1))/stamps
 	@hash=$$$$(cat $(call spare_layout_inputs,$(1)) $(spare_layout_inputs_$(1)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call spare_results,$(1))/6_final.gds ] && [ "$$$$hash" = "$$$$(cat $(call spare_stamp,$(1),layout) 2>/dev/null)" ]; then \
-	  echo "$(1) $(SPARE): inputs unchanged"; \
+	  echo "$(1) $(SPARE_VARIANT): inputs unchanged"; \
 	else \
 	  rm -rf $(call spare_stamp,$(1),layout) $(call spare_results,$(1)) && mkdir -p $(call spare_results,$(1)) && \
 	  cp $(spare_start_$(1))/6_final.odb $(call spare_results,$(1))/6_spare_start.odb && \
 	  cp $(spare_start_$(1))/6_final.sdc $(call spare_results,$(1))/6_spare_start.sdc && \
 	  $(spare_orfs_$(1)) run RUN_SCRIPT=$(abspath eco/$(SPARE)/spare_cells.tcl) RUN_LOG_NAME_STEM=5_spare \
-	    SPARE_LEVEL=$(spare_name_$(1)) > /dev/null && \
-	  $(spare_orfs_$(1)) do-finish do-gds > $(call pnr_work,$(1))/$(SPARE)_finish.log 2>&1 && \
+	    SPARE_LEVEL=$(spare_name_$(1)) SPARE_TARGET_UM=$(spare_target_$(1)) > /dev/null && \
+	  $(spare_orfs_$(1)) do-finish do-gds > $(call pnr_work,$(1))/$(SPARE_VARIANT)_finish.log 2>&1 && \
 	  echo "read_db $(abspath $(call spare_results,$(1)))/6_final.odb" > $(call spare_results,$(1))/write_final_def.tcl && \
 	  echo "write_def $(abspath $(call spare_results,$(1)))/final.def" >> $(call spare_results,$(1))/write_final_def.tcl && \
 	  $(PNR_EXE) -exit -no_init $(call spare_results,$(1))/write_final_def.tcl > $(call spare_results,$(1))/write_final_def.log 2>&1 && \
 	  echo $$$$hash > $(call spare_stamp,$(1),layout); \
 	fi
 	@test -f $(call spare_stamp,$(1),layout)
-	@grep -h "^SPARE:" $(call pnr_work,$(1))/logs/asap7/$(1)/$(SPARE)/5_spare.log | grep -v "cluster [0-9]* at\|keep out" || true
+	@grep -h "^SPARE:" $(call pnr_work,$(1))/logs/asap7/$(1)/$(SPARE_VARIANT)/5_spare.log | grep -v "cluster [0-9]* at\|keep out" || true
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_layout_rule,$(level))))
 
@@ -74,7 +80,7 @@ define spare_views_rule
 spare-views-$(1): spare-layout-$(1) $(if $(filter rfu_frontend,$(1)),pnr-rfu_frontend-views)
 	@hash=$$$$(cat $(call spare_views_inputs,$(1)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call spare_views,$(1))/$(1)_typical.lib ] && [ "$$$$hash" = "$$$$(cat $(call spare_stamp,$(1),views) 2>/dev/null)" ]; then \
-	  echo "$(1) $(SPARE) views: inputs unchanged"; \
+	  echo "$(1) $(SPARE_VARIANT) views: inputs unchanged"; \
 	else \
 	  rm -f $(call spare_stamp,$(1),views) && $(MAKE) --no-print-directory spare-views-build-$(1) && \
 	  echo $$$$hash > $(call spare_stamp,$(1),views); \
@@ -88,8 +94,8 @@ spare-views-build-$(1):
 	  $(call spare_results,$(1))/6_final.sdc > $(call spare_results,$(1))/6_views.sdc
 	! grep -q set_driving_cell $(call spare_results,$(1))/6_views.sdc
 	cp $(call spare_results,$(1))/6_final.spef $(call spare_results,$(1))/6_views.spef
-	$(spare_orfs_$(1)) CORNERS=slow ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/$(SPARE)_views_slow.log 2>&1
-	$(spare_orfs_$(1)) CORNERS=fast ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/$(SPARE)_views_fast.log 2>&1
+	$(spare_orfs_$(1)) CORNERS=slow ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/$(SPARE_VARIANT)_views_slow.log 2>&1
+	$(spare_orfs_$(1)) CORNERS=fast ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,$(1))/$(SPARE_VARIANT)_views_fast.log 2>&1
 	cp $(addprefix $(call spare_results,$(1))/,$(1)_slow.lib $(1)_fast.lib $(1).lef) $(call spare_views,$(1))/
 	LEVEL=$(1) PARTITION_RESULTS=$(abspath $(call spare_results,$(1))) PARTITION_MACROS="$(pnr_macros_$(1))" \
 	  VIEW=$(call spare_views,$(1))/$(1)_typical.lib FLOW_HOME=$(FLOW_HOME) \
