@@ -190,7 +190,7 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # A centre in a kept area moves to the nearest point outside every kept area,
-# 1 um clear of them. Legalization then finds the cells' sites around it.
+# 1 um clear of them, before it is held to free room below
 set clearance [um 1]
 proc inside {point box margin} {
   lassign $box lx ly ux uy
@@ -268,8 +268,207 @@ proc free_point_search {point} {
 
 set centres [lmap centre $centres {free_point $centre}]
 
-# Clusters: cells side by side in the row at the centre, every input on the
-# cluster's tie net
+# Free row segments: each row less its cells and the kept areas. A cluster
+# goes into two runs of abutted cells, its flops and its gates, each whole in
+# one segment, where its tie net moves few 1.1 wires.
+set rows {}
+set rows_at [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [llength $rows]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_height [expr {[lindex $rows 0 3] - [lindex $rows 0 1]}]
+array set taken {}
+
+proc row_of {x y} {
+  if {![dict exists $::rows_at $y]} {
+    return -1
+  }
+  foreach index [dict get $::rows_at $y] {
+    lassign [lindex $::rows $index] lx ly ux
+    if {$x >= $lx && $x < $ux} {
+      return $index
+    }
+  }
+  return -1
+}
+
+proc take {lx ly ux uy} {
+  set index 0
+  foreach row $::rows {
+    lassign $row row_lx row_ly row_ux row_uy
+    if {$ly < $row_uy && $uy > $row_ly && $lx < $row_ux && $ux > $row_lx} {
+      lappend ::taken($index) [list $lx $ux]
+    }
+    incr index
+  }
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set index [row_of [$box xMin] [$box yMin]]
+  if {[[$inst getMaster] isBlock] || [$box dy] != $row_height || $index < 0} {
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    lappend taken($index) [list [$box xMin] [$box xMax]]
+  }
+}
+foreach box $forbidden {
+  take {*}$box
+}
+
+array set segment {}
+set segments_at [dict create]
+set segment_count 0
+proc add_segment {index lo hi} {
+  if {$hi <= $lo} {
+    return
+  }
+  set ::segment($::segment_count) [list $index $lo $hi]
+  dict lappend ::segments_at [lindex $::rows $index 1] $::segment_count
+  incr ::segment_count
+}
+proc cut_segment {id lo hi} {
+  lassign $::segment($id) index start end
+  unset ::segment($id)
+  set y [lindex $::rows $index 1]
+  dict set ::segments_at $y [lsearch -all -inline -not -exact [dict get $::segments_at $y] $id]
+  add_segment $index $start $lo
+  add_segment $index $hi $end
+}
+
+for {set index 0} {$index < [llength $rows]} {incr index} {
+  lassign [lindex $rows $index] row_lx row_ly row_ux row_uy
+  set start $row_lx
+  if {[info exists taken($index)]} {
+    foreach span [lsort -integer -index 0 $taken($index)] {
+      lassign $span lx ux
+      if {$lx > $start} {
+        add_segment $index $start $lx
+      }
+      set start [expr {max($start, $ux)}]
+    }
+  }
+  if {$row_ux > $start} {
+    add_segment $index $start $row_ux
+  }
+}
+puts "SPARE: [array size segment] free row segments"
+
+# Site-aligned start of a run of the given width in a segment, as near as
+# the segment allows to the wanted start, or nothing
+proc fit {id width want} {
+  lassign $::segment($id) index lo hi
+  lassign [lindex $::rows $index] row_lx row_ly row_ux row_uy orient site
+  set first [expr {$row_lx + (($lo - $row_lx + $site - 1) / $site) * $site}]
+  set last [expr {$row_lx + (($hi - $width - $row_lx) / $site) * $site}]
+  if {$last < $first} {
+    return {}
+  }
+  set at [expr {$row_lx + ((int($want) - $row_lx) / $site) * $site}]
+  return [expr {min(max($at, $first), $last)}]
+}
+
+# Segment within the given rows that takes a run of the given width with its
+# centre nearest to a point
+proc nearest_room {point width rows_from rows_to} {
+  lassign $point x y
+  set best {}
+  set best_cost 1e30
+  foreach id [array names ::segment] {
+    lassign $::segment($id) index
+    set row_y [lindex $::rows $index 1]
+    if {$row_y < $rows_from || $row_y > $rows_to || abs($row_y - $y) > $best_cost} {
+      continue
+    }
+    set at [fit $id $width [expr {$x - $width / 2}]]
+    if {$at eq ""} {
+      continue
+    }
+    set cost [expr {abs($at + $width / 2 - $x) + abs($row_y + $::row_height / 2 - $y)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $id $at]
+    }
+  }
+  if {$best eq ""} {
+    error "SPARE: no free room of [expr {$width / double($::dbu)}] um near $point"
+  }
+  return $best
+}
+
+proc place_run {insts id at} {
+  lassign $::segment($id) index
+  lassign [lindex $::rows $index] row_lx row_ly row_ux row_uy orient
+  set x $at
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x $row_ly
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+  }
+  cut_segment $id $at $x
+}
+
+# Each centre is held to the nearest room for the cluster's flops. Where a
+# register is then farther than the plan's distance target from every
+# cluster, the cluster whose move costs least goes to the room nearest that
+# register, as long as a move lowers the largest distance.
+set flop_width 0
+set gate_width [[$db findMaster TIELOx1_ASAP7_75t_R] getWidth]
+foreach {kind cell count} $cluster_cells {
+  set master [$db findMaster $cell]
+  if {[$master isSequential]} {
+    incr flop_width [expr {$count * [$master getWidth]}]
+  } else {
+    incr gate_width [expr {$count * [$master getWidth]}]
+  }
+}
+proc cluster_room {point} {
+  lassign [nearest_room $point $::flop_width -1e30 1e30] id at
+  return [list [expr {$at + $::flop_width / 2}] [expr {[lindex $::rows [lindex $::segment($id) 0] 1] + $::row_height / 2}]]
+}
+set centres [lmap centre $centres {cluster_room $centre}]
+
+proc largest_distance {centres} {
+  set largest 0
+  set farthest {}
+  foreach point $::registers {
+    set nearest 1e30
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
+    }
+    if {$nearest > $largest} {
+      set largest $nearest
+      set farthest $point
+    }
+  }
+  return [list $largest $farthest]
+}
+set target [um $::env(SPARE_TARGET_UM)]
+lassign [largest_distance $centres] largest farthest
+puts "SPARE: largest distance [expr {$largest / double($dbu)}] um from the k-medians, target [expr {$target / double($dbu)}] um"
+for {set move 0} {$move < $clusters && $largest > $target - [um 2]} {incr move} {
+  set room [cluster_room $farthest]
+  set best {}
+  set best_largest $largest
+  for {set k 0} {$k < $clusters} {incr k} {
+    lassign [largest_distance [lreplace $centres $k $k $room]] trial
+    if {$trial < $best_largest} {
+      set best $k
+      set best_largest $trial
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lset centres $best $room
+  lassign [largest_distance $centres] largest farthest
+  puts "SPARE: cluster $best moved, largest distance now [expr {$largest / double($dbu)}] um"
+}
+
+# Clusters: every input on the cluster's tie net, the tie cell in the middle
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set new_insts {}
 set cluster_of [dict create]
@@ -305,23 +504,32 @@ for {set k 0} {$k < $clusters} {incr k} {
   }
   $tie_net setDoNotTouch 1
 
-  set width 0
-  foreach inst $members {
-    incr width [[$inst getMaster] getWidth]
+  # The flops in one run at the centre, and the gates in one run in the free
+  # room nearest to them, the tie cell in the middle
+  set flops {}
+  set gates {}
+  foreach inst [lrange $members 1 end] {
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    } else {
+      lappend gates $inst
+    }
   }
-  lassign [lindex $centres $k] x y
-  set x [expr {$x - $width / 2}]
+  set gates [linsert $gates [expr {[llength $gates] / 2}] [lindex $members 0]]
+  lassign [nearest_room [lindex $centres $k] $flop_width -1e30 1e30] id at
+  set flop_point [list [expr {$at + $flop_width / 2}] [expr {[lindex $rows [lindex $segment($id) 0] 1] + $row_height / 2}]]
+  place_run $flops $id $at
+  lassign [nearest_room $flop_point $gate_width -1e30 1e30] id at
+  place_run $gates $id $at
   foreach inst $members {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    incr x [[$inst getMaster] getWidth]
     dict set cluster_of $inst $k
   }
   lappend new_insts {*}$members
 }
 puts "SPARE: [llength $new_insts] cells added in $clusters clusters of [expr {$spares_per_cluster + 1}]"
 
-# Legalization with every 1.1 cell locked
+# Legalization with every 1.1 cell locked, which leaves runs on free sites
+# where they are
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $cluster_of $inst]} {
@@ -332,6 +540,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
 # The kept areas are placement blockages while the spares are legalized
 set held {}
 foreach box $forbidden {
