@@ -277,3 +277,107 @@ M6 over the whole outline, and the index width at 512 buckets.
      - None in the design. Such a mutant, if drawn, is listed as equivalent
        with this reason.
      - Mutants of the patched copy
+
+Review of the spare cells
+-------------------------
+
+The spare-cell plan of release 1.2 (plan, Release 1.2: spare cells) was
+reviewed before its first sign-off run, with the clusters placed and measured
+on the routed 1.1 layouts by a script of the review's own. Cases worked and
+found sound: the cluster's width and area and its 27 tied pins, the cluster
+counts and added cells, leakage (1.6 nW a cluster at TT, 22.5 nW at SS), no
+fanout or capacitance limit on the tie cell in the library or the SDC, the
+k-medians (settled in 15 to 21 rounds), the distance estimates (12.0, 15.5
+and 24.5 um after legalization against 20, 20 and 30), free room (7,942,
+12,787 and 28,541 um of free row against 207, 100 and 113 um needed), every
+top cluster at least 4.3 um outside the keep-out's margin, the partitions'
+abstracts blocking M1 to M6 over the whole outline, the names (no brackets,
+``_nor2_`` never matching ``_xnor2_``), and X after reset and the floorplan
+check with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The scan shift check fails on every flop that is on no chain, so the
+       66 spare flops of the bank (32 in the front end, 332 in the flattened
+       top) fail it and no level of release 1.2 could sign off.
+     - serious
+     - The check accepts a spare flop off the chains only when its D, SI, SE
+       and CLK pins are all on its own cluster's tie net; any other flop off
+       the chains still fails. The plan says so.
+     - Own check scan-shift on release 1.2
+   * - S-2
+     - The plan said no wire of the clock tree moves. The error index ECO
+       moved two clock leaves as neighbours, and the router may move any wire
+       over a cluster; a clock wire runs over most bank clusters.
+     - medium
+     - The plan claims only the tree's cells, places and sinks. Clock nets
+       whose wires changed are counted in the run record, and sign-off's
+       hold at FF judges them.
+     - Frozen clock_tree of each 1.2 level; sign-off slack at FF; run
+       spares-2 (clock nets rerouted)
+   * - S-3
+     - The rerouted-net goals allow two neighbours a cluster; the ECO of 1.1
+       moved about 2.4 for each 13 cells, which would give 114, 55 and 62
+       against 99, 48 and 54.
+     - medium
+     - The goals stay as written before the first run. The first run missed
+       the front end's (67); the placement rule was refined (plan, Placement)
+       so that a cluster's tie net stays in open room.
+     - Goals of each 1.2 configuration; runs spares-1 and spares-2
+   * - S-4
+     - The plan routed the tie nets on M1 to M3, but every level routes from
+       M2 up and the flow cannot lower the top layer on a routed database.
+     - medium
+     - The tie nets use the level's own layers, in practice M2 and M3.
+     - Sign-off routing check of each 1.2 level
+   * - S-5
+     - 40 um of new wire on an ``SDFHx1`` output adds about 50 ps at SS, not
+       20 ps.
+     - minor
+     - Figure corrected; a longer run is driven through the cluster's buffer.
+     - None in release 1.2 (no spare is wired)
+   * - S-6
+     - A NAND2 with one input tied low gives a constant 1, not an inverter.
+     - minor
+     - The plan says "with its inputs joined".
+     - None in release 1.2
+   * - S-7
+     - The error index ECO, built from the cluster's cells, needs about 130
+       gates, about 13 clusters' worth, not five.
+     - minor
+     - The sizing paragraph is restated; the counts stay.
+     - None
+   * - S-8
+     - Three figures of the count table were off: the front end has 9,314
+       placed cells, the top's utilization rises 0.2 point, and the figure is
+       placed cells, not sign-off's logic cells.
+     - minor
+     - Table corrected.
+     - Run spares-2 (cells and area)
+   * - S-9
+     - The tie net carries 25 to 28 fF with its wire, not about 24 fF.
+     - minor
+     - Figure corrected; no limit applies.
+     - Sign-off electrical check
+   * - S-10
+     - The spare check fails on a spare whose output drives a net, so the
+       first metal fix that uses a spare would fail it.
+     - minor
+     - For release 1.2 every spare must be free. The next ECO changes the
+       rule so that a spare with its output on a net counts as used and must
+       have no input left on the tie net; the plan says so.
+     - Own check spare-cells, and its bad-input cases
+   * - S-11
+     - With no do-not-touch mark, a later repair step could resize or remove
+       an unloaded spare and change the base layers.
+     - minor
+     - Every spare cell and tie net is marked do-not-touch in the database.
+     - Frozen check of the next ECO

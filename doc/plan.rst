@@ -689,11 +689,9 @@ Cluster
 
 A usual metal fix needs a few gates and perhaps a flop, for example a missed
 qualifier on an enable (an AND-OR and an inverter), a pipeline bit that
-needs one more register, or a polarity fix. The error index ECO was a large
-change by this measure (12 flops, 56 gates and one buffer), and it would
-take the spare flops of six clusters and the gates of about five. A cluster
-therefore holds one or two of each function that such fixes are built from,
-all RVT at small drive, like the rest of the logic:
+needs one more register, or a polarity fix. A cluster therefore holds one or
+two of each function that such fixes are built from, all RVT at small drive,
+like the rest of the logic:
 
 =============  ==========================  =====  ===========
 Kind           Cell                        Count  Width (um)
@@ -714,27 +712,34 @@ is the scan flop that every register of the design uses, so a spare flop can
 take a functional register's place and later join a chain. The cells are the
 x1 sizes rather than the ``xp`` ones, because the flow keeps ``xp`` cells out
 of the design and we want spares that the router already reaches well. A
-NAND2 or NOR2 with one input tied also serves as an inverter, and the
-XNOR2 with an inverter gives an XOR.
+NAND2 or NOR2 with its inputs joined also serves as an inverter, and the
+XNOR2 with an inverter gives an XOR. The cluster has only a tie-low cell, so
+a constant 1 is taken from a NAND2 or an inverter with its input on the tie
+net.
 
 Count
 ~~~~~
 
-Each level gets spares for about 2% of its logic cells, the usual amount for
-a block that is expected to need only small fixes. That gives every level
-at least 16 clusters (32 flops and 160 gates), about five times the largest
-fix we expect, and at 1.69 um2 a cluster it adds well under one point of
-utilization, which the routed layouts have to spare. The count of clusters is
-the logic cell count of release 1.1 times 2%, divided by the 12 spare cells
-of a cluster and rounded to the nearest whole number:
+Each level gets spares for about 2% of its placed cells, the usual amount
+for a block that is expected to need only small fixes. That gives every level
+at least 16 clusters (32 flops and 160 gates), many times a fix of a few
+gates, and at 1.69 um2 a cluster it adds well under one point of
+utilization, which the routed layouts have to spare. For scale, the error
+index ECO (12 flops, 25 inverters and 31 complex gates such as AO21 and
+AO32) would take about 130 spare gates once each complex gate is built from
+the cluster's cells, the gates of about 13 clusters. The bank's 33 clusters
+could carry such a change two and a half times, the front end's and the
+top's about once. The count of clusters is the placed cell count of release
+1.1 (standard cells without fill, taps or macros) times 2%, divided by the
+12 spare cells of a cluster and rounded to the nearest whole number:
 
-================  ===========  ========  ===========  =======  ==========
-Level             Logic cells  Clusters  Cells added  Area     Utilization
-================  ===========  ========  ===========  =======  ==========
-``rfu_bank``      19,602       33        429          55.8     +0.7 point
-``rfu_frontend``  9,318        16        208          27.1     +0.2 point
-``rfu_top``       10,989       18        234          30.4     +0.1 point
-================  ===========  ========  ===========  =======  ==========
+================  ============  ========  ===========  =======  ===========
+Level             Placed cells  Clusters  Cells added  Area     Utilization
+================  ============  ========  ===========  =======  ===========
+``rfu_bank``      19,602        33        429          55.8     +0.7 point
+``rfu_frontend``  9,314         16        208          27.1     +0.2 point
+``rfu_top``       10,989        18        234          30.4     +0.2 point
+================  ============  ========  ===========  =======  ===========
 
 Areas are in um2, and utilization is counted over each level's core (the
 top's over its core less the partitions). The four banks are copies, so the
@@ -767,15 +772,39 @@ legalized into free sites with every 1.1 cell locked and the areas above
 covered by placement blockages for the duration. Filler and decap cells are
 taken out first and put back after.
 
+The first run of this rule (spares-1 in the run record) met the distance
+targets but rerouted 67 nets in the front end against the goal of 48: the
+legalizer spread each cluster over six to ten rows of crowded sites, and its
+tie net moved the 1.1 wires around them. The rule is therefore refined as
+follows, with the same counts, kept areas and targets:
+
+1. The free room is listed as row segments: each row less its cells and the
+   kept areas.
+2. Each k-medians centre goes to the nearest segment that takes the
+   cluster's two flops side by side (2.7 um).
+3. Where a register is then farther than the distance target minus 2 um from
+   every such place, the cluster whose move lowers the largest distance most
+   goes to the room nearest that register. This repeats while a move helps,
+   up to as many moves as there are clusters.
+4. The two flops stand abutted there, and the eleven gates and the tie cell
+   stand abutted in the nearest segment that takes them all (3.6 um), with
+   the tie cell in the middle. Legalization with every 1.1 cell locked then
+   only confirms the sites.
+
+A cluster then stands in open room in two rows or two nearby places, and
+its tie net stays within a few microns.
+
 The placement target is the largest Manhattan distance from any register to
 the nearest cluster that still has a free spare flop, measured on the final
 layout between cell centres. It is 20 um in each partition and 30 um at the
-top. At 20 um a spare flop wired to any register's D or Q takes at most about
-40 um of new wire, which adds at most about 20 ps at SS on M2 and M3. The
-top's registers lie along 220 um of corridor, with a few isolated groups at
-the corridor's ends and beside the keep-out, so it gets 30 um. Estimated on
-the 1.1 layouts with the rule above, the largest distance is about 13 um in
-the bank, 16 um in the front end and 27 um at the top.
+top. At 20 um a spare flop wired into a register's neighbourhood takes up to
+about 40 um of new wire, about 7 fF, which adds about 50 ps at SS to an
+``SDFHx1`` output, so a run over 20 um is driven through the cluster's
+buffer. The top's registers lie along 220 um of corridor, with a few
+isolated groups at the corridor's ends and beside the keep-out, so it gets
+30 um. Estimated on the 1.1 layouts with the first rule above, the largest
+distance is about 13 um in the bank, 16 um in the front end and 27 um at the
+top.
 
 Inputs, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -783,10 +812,13 @@ Inputs, clock and scan
 Every input of every spare cell is tied low through its cluster's tie cell:
 the data, scan input, scan enable and clock pins of the flops included. No
 spare input floats, and no spare is driven from a functional net or from the
-rail directly. The tie cell drives 27 input pins, about 24 fF with its short
-net, and it has no timing arc or capacitance limit in the library, since its
-output only holds a level. The spare outputs are left open, so a spare loads
-no functional net and adds no path to time.
+rail directly. The tie cell drives 27 input pins, 23 fF at SS and about 25 to
+28 fF with its net, and it has no timing arc or capacitance limit in the
+library, since its output only holds a level. Neither the library nor the
+SDC limits fanout. The spare outputs are left open, so a spare loads no
+functional net and adds no path to time. Every spare cell and tie net is
+marked do-not-touch in the database, so that a later repair step cannot
+resize or remove an unloaded spare.
 
 The spare flops do not join a scan chain. A chain through them would change
 the 1.1 chains and their lengths, reroute 1.1 scan nets in every region, and
@@ -794,16 +826,22 @@ a flop with its clock tied could not shift anyway. A fix that uses a spare
 flop connects its clock to the nearest leaf of the clock tree, its scan
 input and output into the chain link beside it, and its scan enable to the
 nearest copy of ``scan_en``, as the error index ECO did. Because every spare
-clock pin is tied and not on the tree, the clock tree is unchanged: no sink
-is added, and no buffer or leaf wire of the tree moves.
+clock pin is tied and not on the tree, the clock tree keeps its cells, their
+places and its sinks. The router can still move a clock wire that runs over
+a cluster, as it moves any neighbour, and sign-off's hold at FF covers that.
+Our scan shift check accepts a spare flop off the chains only when its D, SI,
+SE and CLK pins are all on its own cluster's tie net. Sign-off's frozen check
+counts every added flop as a change of the clock tree, whatever its clock, so
+the configurations list the spare flops there with this reason.
 
 Routing
 ~~~~~~~
 
 Only the tie nets are new. They are routed by incremental global routing and
-then detailed routing, each within its cluster's few microns, on M1 to M3.
-Every 1.1 wire stays as it is unless the router has to move a neighbour to
-make room. We expect at most two such neighbours a cluster.
+then detailed routing, each within its cluster's few microns, on the level's
+own layers from M2 up, in practice M2 and M3. Every 1.1 wire stays as it is
+unless the router has to move a neighbour to make room. We expect at most two
+such neighbours a cluster.
 
 Names
 ~~~~~
@@ -836,7 +874,9 @@ A short script of our own reads each level's final DEF, lists the spare cells
 target. It fails where the target is missed, where a spare input is on no net
 or on a net that its own cluster's tie cell does not drive, where a tie net
 reaches anything but its cluster's spare inputs, where a spare output drives
-anything, and where a cluster differs from the table above. The bank, front
+anything, and where a cluster differs from the table above. A later ECO that
+uses spares will change this rule, so that a spare whose output is on a net
+counts as used and must have no input left on the tie net. The bank, front
 end and top of release 1.2 are signed off under configurations of their own
 with a frozen table against the 1.1 final layout: ports, pins, pin order,
 outline, placement and clock tree kept.
