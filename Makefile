@@ -46,18 +46,21 @@ ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 coverage mutants synth ch
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. Release 1.1, the default,
-# is release 1.0 with the error index ECO applied to the routed bank;
-# SIGNOFF_RELEASE = 1.0 runs the 1.0 configurations on the 1.0 layouts.
-# SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
-SIGNOFF_RELEASE ?= 1.1
+# reads the partitions' reports) and the own checks. Release 1.2, the default,
+# is release 1.1 with spare cells added to the routed layout of every level.
+# Release 1.1 is release 1.0 with the error index ECO applied to the routed
+# bank. SIGNOFF_RELEASE = 1.0 or 1.1 runs that release's configurations on
+# its layouts. SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
+SIGNOFF_RELEASE ?= 1.2
 SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
 signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
 signoff_configs_1.1 := rfu_bank_error_index rfu_frontend rfu_top_error_index
+signoff_configs_1.2 := rfu_bank_spare_cells rfu_frontend_spare_cells rfu_top_spare_cells
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
   pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
-  $(if $(filter 1.1,$(SIGNOFF_RELEASE)),eco-start-check eco-top)
+  $(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
+  $(if $(filter 1.2,$(SIGNOFF_RELEASE)),spare-start-check spare-layout)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
@@ -70,9 +73,13 @@ signoff: signoff-inputs
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_RELEASE=$(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.1 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" != 1.0 ]; then \
 	  $(MAKE) --no-print-directory eco-start-check > $(SIGNOFF_LOGS)/start-after.log 2>&1 || status=1; \
 	  echo "release 1.0 start after the ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/start-after.log)"; \
+	fi; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.2 ]; then \
+	  $(MAKE) --no-print-directory spare-start-check > $(SIGNOFF_LOGS)/spare-start-after.log 2>&1 || status=1; \
+	  echo "release 1.1 start after the spare cells: $$(tail -n 1 $(SIGNOFF_LOGS)/spare-start-after.log)"; \
 	fi; \
 	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do echo "$$config: $$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; done; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
@@ -85,6 +92,16 @@ signoff: signoff-inputs
 eco-start-check:
 	sha256sum --strict -c eco/error_index/release-1.0.sha256
 	@echo "eco-start-check: PASS"
+
+# The spare cells start from release 1.1: its rebuilt final DEFs, netlists
+# and partition views must be the released files. The netlists and views
+# equal release 1.1's hand-off manifest, and the DEFs, which that manifest
+# does not hold, were recorded from the same build. The list was written by
+# sha256sum.
+.PHONY: spare-start-check
+spare-start-check:
+	sha256sum --strict -c eco/spare_cells/release-1.1.sha256
+	@echo "spare-start-check: PASS"
 
 # Clock arrivals of the routed 1.0 bank by branch, depth and place, and hold
 # between early and late sinks, one corner a session (plan, Clock tree)

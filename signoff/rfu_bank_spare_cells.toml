@@ -1,0 +1,114 @@
+# Bank partition of release 1.2: release 1.1 with spare cells
+include = "signoff/rfu_bank.limits.toml"
+design = "designs/rfu_bank_error_index.json"
+
+# The spares go into free sites of the routed 1.1 bank, and no 1.1 cell or
+# clock tree wire moves
+[frozen]
+start = "build/rfu_bank/pnr/results/asap7/rfu_bank/error_index/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_sdff_*"]
+reason = "the spare flops are new cells with every input, the clock included, on their cluster's tie net, so they are no sinks of the clock tree; the check counts any added flop as a change of the tree"
+
+# Targets of release 1.2, estimated before the first run (the plan, Targets
+# of release 1.2)
+[[goal]]
+figure = "cells_added"
+max = 429
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 99
+
+[files]
+synth = "build/eco/error_index/rfu_bank/synth/rfu_bank.v"
+def = "build/rfu_bank/pnr/results/asap7/rfu_bank/spare_cells/6_final.def"
+gds = "build/rfu_bank/pnr/results/asap7/rfu_bank/spare_cells/6_final.gds"
+
+# The bank at its own ports: the top's bench cannot see a bank port, such as
+# rsp_valid left high between responses
+[[extra_bench]]
+top = "rfu_bank_tb"
+files = ["tb/rfu_bank_tb.sv"]
+plusargs = ["+seed=1"]
+
+# Error index at the size of the shipped build, from a request index with bit 9
+# set
+[[extra_bench]]
+top = "rfu_bank_tb"
+files = ["tb/rfu_bank_tb.sv"]
+plusargs = ["+test=error_index_high_bit"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfu_bank.shift.sdc"]
+
+# Bucket memories and member table, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/error_index/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/error_index/src/rtl/models/fakeram_256x64.sv"]
+
+# Slot statuses run from 0 to 3
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[2]"]
+reason = "the slot statuses (ok, member_down, ecc_error, conflict) are 0 to 3, so bit 2 of the 3-bit status port is tied low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains during placement"
+
+# Port budgets: the top takes 600 ps of each boundary path
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Reset and test pins, driven from the top's registers and ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Shift: the top's 2000 ps at the chip's pins and 500 ps of its own wires
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
