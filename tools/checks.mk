@@ -17,7 +17,7 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # level (variant spare_cells). The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
-OWN_RELEASE ?= 1.1
+OWN_RELEASE ?= 1.2
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
 own_run_rfu_frontend := rfu_frontend
 own_variant_rfu_frontend := base

@@ -7,7 +7,8 @@ HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff-work/$(OWN_RELEASE)
 HANDOFF_FLAT = $(OWN_BUILD)/flat
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/scripts
 
-.PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index
+.PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index \
+  pnr-rfu_top-views-spare_cells
 
 # Abstract and timing views of the whole top for the chip's floorplan, written
 # as the partitions' are. Each corner has its own session, and the SDC drops
@@ -44,12 +45,34 @@ pnr-rfu_top-views-error_index: eco-top
 	mkdir -p $(HANDOFF_ECO_TOP_VIEWS)
 	cp $(addprefix $(ECO_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(HANDOFF_ECO_TOP_VIEWS)/
 
+# Views of the top of release 1.2, from its variant spare_cells with the 1.2
+# partitions' views and its own parasitics
+SPARE_TOP_VIEWS = $(SPARE_HOME)/rfu_top/views
+SPARE_TOP_RESULTS = $(call spare_results,rfu_top)
+
+pnr-rfu_top-views-spare_cells: spare-layout-rfu_top
+	rm -f $(addprefix $(SPARE_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib)
+	cp $(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_RESULTS)/6_views.odb
+	sed -e '/^set_driving_cell/{:join' -e '/\\$$/{N;b join' -e '}' -e 'd' -e '}' \
+	  $(SPARE_TOP_RESULTS)/6_final.sdc > $(SPARE_TOP_RESULTS)/6_views.sdc
+	! grep -q set_driving_cell $(SPARE_TOP_RESULTS)/6_views.sdc
+	cp $(SPARE_TOP_RESULTS)/6_final.spef $(SPARE_TOP_RESULTS)/6_views.spef
+	$(spare_orfs_rfu_top) CORNERS=slow ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,rfu_top)/views_$(SPARE_VARIANT)_slow.log 2>&1
+	$(spare_orfs_rfu_top) CORNERS=fast ABSTRACT_SOURCE=6_views do-generate_abstract > $(call pnr_work,rfu_top)/views_$(SPARE_VARIANT)_fast.log 2>&1
+	mkdir -p $(SPARE_TOP_VIEWS)
+	cp $(addprefix $(SPARE_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(SPARE_TOP_VIEWS)/
+
 # Layouts and views in two calls, partitions first. The top's stages read the
 # partitions' views and GDS but do not depend on their rules, so one call with
 # -j could start the top too early. Release 1.1 also starts from the 1.0
 # partitions, since the ECO works on the 1.0 bank and the front end is
 # unchanged.
-ifeq ($(OWN_RELEASE),1.1)
+ifeq ($(OWN_RELEASE),1.2)
+handoff-layouts:
+	$(MAKE) --no-print-directory spare-views
+	$(MAKE) --no-print-directory pnr-rfu_top-views-spare_cells
+	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) spare-cells
+else ifeq ($(OWN_RELEASE),1.1)
 handoff-layouts:
 	$(MAKE) --no-print-directory pnr-rfu_bank-views pnr-rfu_frontend-views
 	$(MAKE) --no-print-directory pnr-rfu_top-views-error_index $(PNR_BUILD)/rfu_top/views/rfu_frontend_typical.lib
@@ -76,4 +99,5 @@ handoff: handoff-flat-timing workload-log
 	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level).$(mode).sdc)) \
 	  > $(HANDOFF_WORK)/port_budgets.csv
 	python3 $(HANDOFF_SCRIPTS)/handoff.py collect --root $(HANDOFF_ROOT) --release $(OWN_RELEASE) --out $(HANDOFF_DIR) \
-	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload/$(OWN_RELEASE)
+	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload/$(OWN_RELEASE) \
+	  --spares $(OWN_BUILD)/spare

@@ -21,15 +21,16 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 # the partitions' own netlists under it. WORKLOAD_ON=rtl runs the same bench
 # on the RTL. The log passes with BENCH PASS and four BANK lines whose
 # latencies are all one value of at most 16 cycles. OWN_RELEASE picks the
-# netlists as for the own checks. Release 1.1 runs the patched bench of the
-# ECO copy, which reads the test cases written again by the patched model.
-OWN_RELEASE ?= 1.1
+# netlists as for the own checks. Releases 1.1 and 1.2 run the patched bench
+# of the ECO copy, which reads the test cases written again by the patched
+# model.
+OWN_RELEASE ?= 1.2
 WORKLOAD_ON ?= final
 WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)/$(OWN_RELEASE)
 WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log
 WORKLOAD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 WORKLOAD_MODELS := $(addprefix rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
-ifeq ($(OWN_RELEASE),1.1)
+ifneq ($(filter 1.1 1.2,$(OWN_RELEASE)),)
 WORKLOAD_SOURCES := eco-src
 WORKLOAD_RTL_FILES := build/eco/error_index/sim/files.f
 WORKLOAD_BENCH := build/eco/error_index/src/tb/rfu_tb.sv
