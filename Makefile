@@ -122,6 +122,21 @@ eco-image: eco-layout
 	  $(OPENROAD_VIEWER) -exit -no_splash -gui eco/error_index/eco_image.tcl > build/eco/error_index/layout_image.log 2>&1
 	convert build/eco/error_index/layout_bank_eco_full.png -resize 640x640 doc/layout_bank_eco.png
 
+# Pictures of every level of release 1.2 with the spare cells highlighted
+.PHONY: spare-images
+spare-images: spare-layout
+	mkdir -p $(SPARE_HOME)/images
+	for level in rfu_bank rfu_frontend rfu_top; do \
+	  case $$level in \
+	    rfu_top) def=$(call spare_results,rfu_top)/final.def; \
+	      lefs="$(abspath $(SPARE_HOME))/rfu_bank/views/rfu_bank.lef $(abspath $(SPARE_HOME))/rfu_frontend/views/rfu_frontend.lef";; \
+	    *) def=$(PNR_BUILD)/$$level/pnr/results/asap7/$$level/$(SPARE_VARIANT)/6_final.def; lefs="";; \
+	  esac; \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE=$(SPARE_HOME)/images/$$level.png DEF=$$def PARTITION_LEFS="$$lefs" \
+	    $(OPENROAD_VIEWER) -exit -no_splash -gui eco/spare_cells/spare_image.tcl > $(SPARE_HOME)/images/$$level.log 2>&1 || exit 1; \
+	  convert $(SPARE_HOME)/images/$$level.png -resize 800x800 doc/layout_$${level#rfu_}_spares.png || exit 1; \
+	done
+
 # Layout pictures in doc/, from the routed layouts of every level
 .PHONY: images
 images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image

@@ -21,7 +21,9 @@ FLAT_SESSIONS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")
 
 # Release 1.1 is release 1.0 with the bank changed by ECO error_index. The top
 # keeps its 1.0 netlist, wiring and SPEF, and only its merged GDS is new.
+# Release 1.2 adds spare cells to every level, and hands off their lists.
 ECO = "build/eco/error_index"
+SPARE = "build/eco/spare_cells"
 RELEASES = {
     "1.0": {
         "runs": {"rfu_bank": "rfu_bank", "rfu_frontend": "rfu_frontend", "rfu_top": "rfu_top"},
@@ -40,6 +42,17 @@ RELEASES = {
                   "rfu_top": f"{ECO}/rfu_top/views"},
         "typical": {"rfu_bank": f"{ECO}/rfu_top/views/rfu_bank_typical.lib",
                     "rfu_frontend": "build/rfu_top/views/rfu_frontend_typical.lib"},
+    },
+    "1.2": {
+        "runs": {"rfu_bank": "rfu_bank_spare_cells", "rfu_frontend": "rfu_frontend_spare_cells",
+                 "rfu_top": "rfu_top_spare_cells"},
+        "variants": {"rfu_bank": "spare_cells", "rfu_frontend": "spare_cells", "rfu_top": "spare_cells"},
+        "gds": "build/rfu_top/pnr/results/asap7/rfu_top/spare_cells/6_final.gds",
+        "views": {"rfu_bank": f"{SPARE}/rfu_bank/views", "rfu_frontend": f"{SPARE}/rfu_frontend/views",
+                  "rfu_top": f"{SPARE}/rfu_top/views"},
+        "typical": {"rfu_bank": f"{SPARE}/rfu_bank/views/rfu_bank_typical.lib",
+                    "rfu_frontend": f"{SPARE}/rfu_frontend/views/rfu_frontend_typical.lib"},
+        "spares": True,
     },
 }
 
@@ -191,6 +204,16 @@ def collect(args):
             run = "flat timing without a verdict"
         add(f"timing/flat.{mode}.{corner}.rpt", "rfu_top", run, flat / f"{mode}.{corner}.rpt")
 
+    # Spare cell lists, only from a passing spare-cell check
+    if release.get("spares"):
+        for level in LEVELS:
+            log = Path(args.spares) / f"{level}.log"
+            lines = log.read_text().splitlines() if log.is_file() else []
+            if not lines or not lines[-1].endswith(": PASS"):
+                sys.exit(f"handoff: the spare-cell check of {level} did not pass ({log})")
+            add(f"spares/spare_cells_{level}.csv", level, "spare-cell check (PASS)",
+                Path(args.spares) / f"spare_cells_{level}.csv")
+
     # Workload
     workload = sorted(Path(args.workload).glob("*.log"))
     if not workload:
@@ -248,6 +271,7 @@ def main():
     gather.add_argument("--flat", required=True, help="folder of the flat timing logs and reports")
     gather.add_argument("--budgets", required=True, help="port budget table")
     gather.add_argument("--workload", required=True, help="folder of the workload logs")
+    gather.add_argument("--spares", help="folder of the spare-cell check's lists and logs")
     args = parser.parse_args()
 
     if args.command == "parasitics":
