@@ -31,6 +31,22 @@ rfu_bank_error_index,setup_slack_ns,0.032539
 rfu_bank_error_index,synth_cells,17517
 rfu_bank_error_index,timed_endpoints,15014
 rfu_bank_error_index,wire_length_um,101600
+rfu_bank_spare_cells,bench_descriptors_per_cycle,1
+rfu_bank_spare_cells,bench_latency_cycles,16
+rfu_bank_spare_cells,bench_latency_spread_cycles,0
+rfu_bank_spare_cells,bench_lookups_per_cycle,4
+rfu_bank_spare_cells,cell_area_um2,2850.29
+rfu_bank_spare_cells,core_area_um2,7646.04
+rfu_bank_spare_cells,die_area_um2,8037.6
+rfu_bank_spare_cells,excepted_endpoints,0
+rfu_bank_spare_cells,exceptions,2
+rfu_bank_spare_cells,hold_slack_ns,0.009794
+rfu_bank_spare_cells,period_ns,1
+rfu_bank_spare_cells,power_mw,50.9871
+rfu_bank_spare_cells,setup_slack_ns,0.032565
+rfu_bank_spare_cells,synth_cells,17517
+rfu_bank_spare_cells,timed_endpoints,15014
+rfu_bank_spare_cells,wire_length_um,102016
 rfu_frontend,bench_descriptors_per_cycle,1
 rfu_frontend,bench_latency_cycles,16
 rfu_frontend,bench_latency_spread_cycles,0
@@ -47,6 +63,22 @@ rfu_frontend,setup_slack_ns,0.068488
 rfu_frontend,synth_cells,6204
 rfu_frontend,timed_endpoints,7618
 rfu_frontend,wire_length_um,129334
+rfu_frontend_spare_cells,bench_descriptors_per_cycle,1
+rfu_frontend_spare_cells,bench_latency_cycles,16
+rfu_frontend_spare_cells,bench_latency_spread_cycles,0
+rfu_frontend_spare_cells,bench_lookups_per_cycle,4
+rfu_frontend_spare_cells,cell_area_um2,1430.56
+rfu_frontend_spare_cells,core_area_um2,12561.5
+rfu_frontend_spare_cells,die_area_um2,13127.2
+rfu_frontend_spare_cells,excepted_endpoints,0
+rfu_frontend_spare_cells,exceptions,2
+rfu_frontend_spare_cells,hold_slack_ns,0.009742
+rfu_frontend_spare_cells,period_ns,1
+rfu_frontend_spare_cells,power_mw,29.7071
+rfu_frontend_spare_cells,setup_slack_ns,0.068337
+rfu_frontend_spare_cells,synth_cells,6204
+rfu_frontend_spare_cells,timed_endpoints,7618
+rfu_frontend_spare_cells,wire_length_um,129506
 rfu_top,bench_descriptors_per_cycle,1
 rfu_top,bench_latency_cycles,16
 rfu_top,bench_latency_spread_cycles,0
@@ -79,3 +111,19 @@ rfu_top_error_index,setup_slack_ns,0.123814
 rfu_top_error_index,synth_cells,5410
 rfu_top_error_index,timed_endpoints,11168
 rfu_top_error_index,wire_length_um,112990
+rfu_top_spare_cells,bench_descriptors_per_cycle,1
+rfu_top_spare_cells,bench_latency_cycles,16
+rfu_top_spare_cells,bench_latency_spread_cycles,0
+rfu_top_spare_cells,bench_lookups_per_cycle,4
+rfu_top_spare_cells,cell_area_um2,1546.95
+rfu_top_spare_cells,core_area_um2,59772
+rfu_top_spare_cells,die_area_um2,60855
+rfu_top_spare_cells,excepted_endpoints,0
+rfu_top_spare_cells,exceptions,2
+rfu_top_spare_cells,hold_slack_ns,0.009314
+rfu_top_spare_cells,period_ns,1
+rfu_top_spare_cells,power_mw,239.341
+rfu_top_spare_cells,setup_slack_ns,0.123878
+rfu_top_spare_cells,synth_cells,5410
+rfu_top_spare_cells,timed_endpoints,11168
+rfu_top_spare_cells,wire_length_um,113111
