@@ -302,7 +302,8 @@ Top chains      Cells from                             Cells  Output
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths are
 those of release 1.1, traced by the own scan check of run release-1.1. In
 release 1.0 chain 0 of each bank had 1,697 cells, and the ECO added the
-twelve flops of the error index register to it. Within a level the scan cells are
+twelve flops of the error index register to it. The spare flops of release
+1.2 are in no chain (see Release 1.2). Within a level the scan cells are
 ordered along a serpentine of horizontal bands and cut into chains of equal
 length, so the order of cells in a chain follows placement and must be read
 from the final netlist.
@@ -450,4 +451,44 @@ PASS for the changed bank, the front end and the top, every own check passed
 on the 1.1 layouts, and nothing is open. The "Release 1.1" run record gives
 the verdicts, the hand-off and what was not run. Where that record and these
 notes differ, the record holds.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of every level, so that a
+later fix can be made in metal and vias alone. Nothing else changes, and no
+cell of release 1.1 moved. For the chip this means:
+
+- The block's pins, outline and LEF do not change, and the partitions' LEF
+  files are those of 1.1 byte for byte. The floorplan, pin assignment and
+  routing to the block stay as they are.
+- Each level holds clusters of 12 spare cells and one tie cell: two scan
+  flops (``SDFHx1``), two inverters, two NAND2, two NOR2, an AOI21, an OAI21,
+  an XNOR2 and a buffer, all RVT x1 or x2, and a ``TIELOx1``. The bank has 33
+  clusters (each of the four copies), the front end 16 and the top 18, in the
+  corridor. Every input, the flops' clock, scan enable and scan input
+  included, is on the cluster's tie net, every output is open, and no spare
+  flop is on the clock tree or in a scan chain.
+- The block's GDS, every level's final netlist and SPEF, and the partitions'
+  slow, fast and typical Liberty are new files. Timing, power and IR drop are
+  those of 1.1 within the figures' last digit. Leakage rose by about 50 nW
+  a bank.
+
+``make handoff`` writes ``spares/spare_cells_LEVEL.csv`` for each level with
+the other views of release 1.2. Each row gives the cell's name, master,
+cluster and centre in the level's own coordinates (um) and its orientation.
+The names follow one pattern, ``spare_LEVEL_cNN_KIND_N`` with the level
+``bank``, ``frontend`` or ``top``, so a fix finds the free spares of a kind
+near a point by a name match. A bank's spares appear in each of the four
+copies at the bank's own coordinates, placed as the top places the copy.
+
+A metal-only fix that uses a spare takes the spare's inputs off the tie net
+and onto its new drivers, and connects its output, all on the routing layers
+above the cells. A spare flop taken into use also gets its clock pin on the
+nearest leaf of the clock tree and its scan pins into the nearest chain link,
+with ``SE`` on the nearest copy of ``scan_en``. Within a partition the
+largest distance from any register to a cluster with a free spare flop is
+15.0 um in run spares-2 (target 20 um), and at the top 24.6 um (target
+30 um). The base layers, the LEF and the pins stay as they are.
 

@@ -792,7 +792,10 @@ follows, with the same counts, kept areas and targets:
    only confirms the sites.
 
 A cluster then stands in open room in two rows or two nearby places, and
-its tie net stays within a few microns.
+its tie net stays short. Where the gates find no room near the flops, they
+stand farther off: in run spares-2 the largest distance between a cluster's
+flops and its tie cell was 20.8 um in the bank, 13.7 um in the front end and
+3.2 um at the top.
 
 The placement target is the largest Manhattan distance from any register to
 the nearest cluster that still has a free spare flop, measured on the final
