@@ -39,7 +39,7 @@ eco-1,rfu_top,signoff,0.1238,0,0.0093,18 tracks (1.0 layout),0,60855,"top with f
 release-1.1,rfu_bank,signoff,0.0325,0,0.0098,not reported (incremental),0,4658,"make signoff from a clean checkout of d515b3d, --record: rfu_bank_error_index SIGNOFF PASS; frozen 69 added, 0 moved, 0 removed, 114 rerouted"
 release-1.1,rfu_frontend,signoff,0.0685,0,0.0096,41 tracks,0,7103,"make signoff from a clean checkout of d515b3d, --record: SIGNOFF PASS (the 1.0 configuration, unchanged)"
 release-1.1,rfu_top,signoff,0.1238,0,0.0093,18 tracks,0,60855,"make signoff from a clean checkout of d515b3d, --record: rfu_top_error_index SIGNOFF PASS; own checks PASS on the 1.1 layouts; release 1.0 hashes equal before and after"
-spares-1,rfu_bank,signoff,0.0325,0,0.0098,not reported (incremental),0,4714,"spare cells by the first rule (legalizer spread at the k-medians centres): 429 added, 93 nets rerouted (goal 99), distance 12.10 um; frozen clock_tree failed on the spare flops until listed under except"
+spares-1,rfu_bank,signoff,0.0324,0,0.0098,not reported (incremental),0,4714,"spare cells by the first rule (legalizer spread at the k-medians centres): 429 added, 93 nets rerouted (goal 99), distance 12.10 um; frozen clock_tree failed on the spare flops until listed under except"
 spares-1,rfu_frontend,signoff,0.0687,0,0.0097,not reported (incremental),0,7130,"spare cells by the first rule: 208 added, 67 nets rerouted against the goal of 48 (FAIL), distance 13.47 um"
 spares-2,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"spare cells in free row segments: 429 added, none moved, removed or resized, 63 nets rerouted, distance 14.96 um; signoff --record: SIGNOFF PASS"
 spares-2,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,7130,"spare cells in free row segments: 208 added, 42 nets rerouted, distance 15.01 um; signoff --record: SIGNOFF PASS"
