@@ -57,15 +57,15 @@ No check needed an entry for the unloaded spare outputs or the tied inputs:
 structure, equivalence, the RTL check, gate simulation, crossings, LVS and
 the electrical check passed as they were.
 
-===============  ===========  ==========  ===============  ================
-Level            Cells added  Moved,      Nets rerouted    Largest distance
-                 (goal)       removed,    (goal)           (target)
-                              resized
-===============  ===========  ==========  ===============  ================
-``rfu_bank``     429 (429)    0, 0, 0     63 (99)          14.96 um (20)
-``rfu_frontend`` 208 (208)    0, 0, 0     42 (48)          15.01 um (20)
-``rfu_top``      234 (234)    0, 0, 0     38 (54)          24.62 um (30)
-===============  ===========  ==========  ===============  ================
+================  ===========  ==========  ===============  ================
+Level             Cells added  Moved,      Nets rerouted    Largest distance
+                  (goal)       removed,    (goal)           (target)
+                               resized
+================  ===========  ==========  ===============  ================
+``rfu_bank``      429 (429)    0, 0, 0     63 (99)          14.96 um (20)
+``rfu_frontend``  208 (208)    0, 0, 0     42 (48)          15.01 um (20)
+``rfu_top``       234 (234)    0, 0, 0     38 (54)          24.62 um (30)
+================  ===========  ==========  ===============  ================
 
 The rerouted nets are the tie nets (33, 16 and 18) and 30, 26 and 20 1.1
 nets that the router moved. One clock leaf moved in each level
