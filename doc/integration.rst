@@ -492,3 +492,12 @@ largest distance from any register to a cluster with a free spare flop is
 15.0 um in run spares-2 (target 20 um), and at the top 24.6 um (target
 30 um). The base layers, the LEF and the pins stay as they are.
 
+Release 1.2 is commit 919d1d5. ``make handoff`` writes its views to
+``build/handoff/1.2``, and the 1.1 and 1.0 views are still written with
+``OWN_RELEASE=1.1`` or ``1.0``. Run release-1.2, ``make signoff`` with the
+release bars from a clean checkout, gave SIGNOFF PASS for the bank, the front
+end and the top of release 1.2, every own check passed on the 1.2 layouts,
+and nothing is open. The "Release 1.2" run record gives the verdicts, the
+hand-off and what was not run. Where that record and these notes differ, the
+record holds.
+
