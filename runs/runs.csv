@@ -44,3 +44,6 @@ spares-1,rfu_frontend,signoff,0.0687,0,0.0097,not reported (incremental),0,7130,
 spares-2,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"spare cells in free row segments: 429 added, none moved, removed or resized, 63 nets rerouted, distance 14.96 um; signoff --record: SIGNOFF PASS"
 spares-2,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,7130,"spare cells in free row segments: 208 added, 42 nets rerouted, distance 15.01 um; signoff --record: SIGNOFF PASS"
 spares-2,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"18 clusters in the corridor: 234 added, 38 nets rerouted, distance 24.62 um; signoff --record: SIGNOFF PASS; own checks of release 1.2 PASS"
+release-1.2,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"make signoff --release from a clean checkout of 919d1d5: rfu_bank_spare_cells SIGNOFF PASS; frozen 429 added, 0 moved, 0 removed, 0 resized, 63 rerouted"
+release-1.2,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,7130,"make signoff --release from a clean checkout of 919d1d5: rfu_frontend_spare_cells SIGNOFF PASS; frozen 208 added, 42 rerouted"
+release-1.2,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"make signoff --release from a clean checkout of 919d1d5: rfu_top_spare_cells SIGNOFF PASS; 234 added, 38 rerouted; own checks PASS on the 1.2 layouts; release 1.0 and 1.1 hashes equal before and after"
