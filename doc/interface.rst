@@ -444,7 +444,8 @@ Address  Name             Access  Contents
 8        uncorrectable    RC      accesses that returned ``ecc_error``
 9        commits          RC      moves committed by lookups
 10       size             RO      ``BUCKETS_PER_BANK``
-11       error index      RO      31 valid; 30 more; 9:0 index (below). Reset 0
+11       error index      RO      31 valid; 30 more; 29 lookup; 9:0 index (below).
+                                  Reset 0
 12-15    none             RO      read 0
 =======  ===============  ======  =================================================
 
@@ -456,25 +457,35 @@ before it. Writes to read-only registers are ignored.
 Error index
 ^^^^^^^^^^^
 
-The error index register is part of release 1.1 and later. In release 1.0
-address 11 reads 0. It lets software that scrubs the buckets find the bucket
-behind an uncorrectable error without reading all of them.
+The error index register is part of release 1.1 and later, and its lookup
+bit of release 1.3 and later. In release 1.0 address 11 reads 0, and in
+releases 1.1 and 1.2 bit 29 reads 0. It lets software that scrubs the
+buckets find the bucket behind an uncorrectable error without reading all of
+them, and tell whether traffic met that error.
 
-======  =====  ===============================================================
-Bits    Field  Meaning
-======  =====  ===============================================================
-31      valid  an access returned ``ecc_error`` since the last clear
-30      more   a further access returned ``ecc_error`` after the captured one
-9:0     index  bucket index of the first such access since the last clear
-other          0
-======  =====  ===============================================================
+======  ======  ==============================================================
+Bits    Field   Meaning
+======  ======  ==============================================================
+31      valid   an access returned ``ecc_error`` since the last clear
+30      more    a further access returned ``ecc_error`` after the captured one
+29      lookup  the captured access was a lookup
+9:0     index   bucket index of the first such access since the last clear
+other           0
+======  ======  ==============================================================
 
 Every bank access that returns ``ecc_error`` (lookup, set pending and bucket
 read) is captured in cycle ``c + 10``, the cycle in which the uncorrectable
-counter counts it. If valid is 0, the access sets valid and loads its bucket
-index. If valid is already 1, it sets more and leaves the index. A corrected
-word captures nothing, and neither does a full bucket write, whatever mask it
-carries.
+counter counts it. If valid is 0, the access sets valid, loads its bucket
+index and loads lookup, 1 for a lookup and 0 for a set pending or a bucket
+read. If valid is already 1, it sets more and leaves the index and lookup.
+A corrected word captures nothing, and neither does a full bucket write,
+whatever mask it carries.
+
+Lookup tells software whether to account for lost traffic: when it is 1, a
+packet's member came back with ``ecc_error`` and the packet lost that
+destination. When it is 0, the error was found by software's own bucket
+read or set pending, and no packet met it first. Errors after the captured
+one are counted by more and the uncorrectable counter but not classified.
 
 Reset and every write to register 8 (uncorrectable) clear the whole register
 to 0, together with that counter. Writes to register 11 are ignored. The
@@ -484,8 +495,10 @@ index is the bucket index that the access used, the low
 
 For example, after a clear, a lookup of bucket 0x2c5 that finds a double
 error and then a bucket read of bucket 0x013 that finds another give
-``0xc00002c5``, and the uncorrectable counter reads 2. A write of any value
-to register 8 then makes both read 0.
+``0xe00002c5`` in release 1.3 (``0xc00002c5`` in 1.1 and 1.2), and the
+uncorrectable counter reads 2. A write of any value to register 8 then makes
+both read 0. Had the bucket read come first, the register would read
+``0xc0000013``, with lookup 0, whatever followed.
 
 Front-end registers (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -902,3 +902,219 @@ Level             cells_added  cells_moved,   nets_rerouted  Distance
 
 The rerouted nets are the clusters' tie nets and up to two neighbours a
 cluster. The partitions' LEF pins and outlines must equal release 1.1's.
+
+
+Release 1.3: error source, a metal-only ECO
+-------------------------------------------
+
+The error index register tells scrubbing software which bucket holds an
+uncorrectable word, but not whether traffic met it. Release 1.3 adds bit 29
+(``lookup``) to the register (interface specification, Error index): 1 when
+the captured access was a lookup, 0 for a set pending or a bucket read. The
+change is made from the bank's spare cells with metal and vias only, so the
+bank's base layers stay exactly those of release 1.2, fillers and decaps
+included. It is the block's first metal-only fix, and later ones follow the
+same steps. The front end and the top do not change, apart from the top's
+merged GDS.
+
+RTL of the change
+~~~~~~~~~~~~~~~~~
+
+The patch in ``eco/error_source/`` applies after the error index patches to
+a copy of the released sources, as in release 1.1. ``rfu_bank`` gives
+``rfu_bank_regs`` the input ``access_lookup`` (``b2_op == OP_LOOKUP``),
+which stands beside ``access_index`` in the capture cycle, and
+``rfu_bank_regs`` gains the register ``error_lookup``. It is cleared with
+``error_valid``, ``error_more`` and ``error_index`` (reset or a write to
+register 8) and loads exactly when ``error_index`` loads, so its next state
+is
+
+``error_lookup' = keep & (load ? access_lookup : error_lookup)``
+
+where ``keep`` is neither reset nor clear and ``load`` is ``uncorrectable``
+while ``error_valid`` is 0. The read of address 11 puts it on bit 29.
+Synthesis of the patched RTL is the reference of the equivalence check.
+
+Nets that the change taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal that the new logic needs already exists as a net of the release
+1.2 bank, in the error index logic that the 1.1 ECO added by the register
+block, except the operation code:
+
+====================  ==============================  ==========================
+Meaning               Net of release 1.2              Driver
+====================  ==============================  ==========================
+``keep``              ``eco_error_index_035``         ``AOI21x1`` of reset and
+                                                      clear
+``!load``             ``eco_error_index_036``         ``NAND2x1`` of
+                                                      ``uncorrectable`` and
+                                                      ``!error_valid``
+``keep & load``       ``eco_error_index_038``         ``AND3x1``, the index
+                                                      flops' load term
+read of address 11    ``eco_error_index_020``         ``AND2x2``, the read
+                                                      select of bits 31, 30
+                                                      and 9:0
+lookup in stage B2    ``b2_op[1]`` QN                 the ``SDFHx1`` of
+                                                      ``b2_op[1]``
+bit 29 of the read    D net of ``b3_payload[29]``     ``INVxp33`` of the 1.0
+                                                      read mux
+====================  ==============================  ==========================
+
+The operation code needs no decode. An access that returns ``ecc_error`` is
+a lookup (0), a set pending (2) or a bucket read (3), because only those read
+a bucket, so under ``load`` the access is a lookup exactly when ``b2_op[1]``
+is 0, which is its flop's QN. Equivalence proves this across the
+``uncorrectable`` cone, which holds the same decode of ``b2_op``. The 1.1 ECO
+already taps that QN net for its own decode. The script checks each tapped
+net by its driver's cell and pins before it connects anything, so a net name
+that no longer means what the table says stops the run.
+
+Gates from the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan flops give only QN, so the new flop holds ``error_lookup`` and
+gives ``!error_lookup``. Written with the spare kinds, the next state is
+
+``D = OAI21(A1 = NAND2(keep, !load), A2 = QN, B = NAND2(keep & load, lookup))``
+
+which is ``(keep & !load & error_lookup) | (keep & load & lookup)``. Bit 29
+of the read becomes ``old | (select & error_lookup)``, an ``AOI21`` and an
+inverter behind an inverter of QN. Seven spares from two clusters serve:
+cluster 14, whose gates stand beside the register block, makes the next
+state, and cluster 8, between the register block and ``b3_payload[29]``,
+gives the flop and the read path.
+
+==========================  ======================================  =============
+Spare                       Connection                              Output net
+==========================  ======================================  =============
+``spare_bank_c14_nand2_0``  A ``keep``, B ``!load``                 hold, low
+                                                                    active
+``spare_bank_c14_nand2_1``  A ``keep & load``, B ``b2_op[1]`` QN    capture of a
+                                                                    lookup, low
+                                                                    active
+``spare_bank_c14_oai21_0``  A1 hold, A2 flop QN, B capture          flop D
+``spare_bank_c08_sdff_0``   D, CLK leaf, SE ``scan_en``, SI chain   QN
+``spare_bank_c08_inv_0``    A flop QN                               ``error_lookup``
+``spare_bank_c08_aoi21_0``  A1 read select, A2 ``error_lookup``,    bit 29, low
+                            B old bit 29                            active
+``spare_bank_c08_inv_1``    A bit 29 low active                     D of
+                                                                    ``b3_payload[29]``
+==========================  ======================================  =============
+
+Cluster 14's flops and its other five gates, and cluster 8's second flop and
+other five gates, stay free and tied. Cluster 8 keeps a free spare flop, so
+the distance target of release 1.2 is unchanged. Cluster 8's flop stands at
+(31.3, 39.2) um, about 6 um from the register block, cluster 14's gates at
+y = 30.5 um beside it and cluster 8's gates at y = 43.7 um, about 7 um from
+``b3_payload[29]``. The new nets are therefore under 15 um each. Names are
+the spares' own: an instance name is part of the base layers' netlist, and
+a rename would count as a removed and an added cell. The new nets are named
+``eco_error_source_*``.
+
+Clock, scan enable and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flop's clock pin moves from its tie net to the leaf net of the
+nearest error index flop, so it shares a leaf with the registers that decide
+its load and the tree gains one sink. One more pin of about 0.6 fF and a few
+microns of wire on a leaf make that leaf's sinks 1 to 2 ps later, which moves
+setup and hold of paths into and out of them by as much; the leaf buffer,
+its place and the rest of the tree stay as they are. The frozen check counts
+the new sink as a change of the clock tree, so the bank's configuration
+lists this flop there with its reason.
+
+The scan enable comes from the copy of the ``scan_en`` tree nearest the
+flop, as in the 1.1 ECO. The flop joins the chain at the link (a QN to SI
+net) between two register-block flops on its own leaf that passes nearest to
+it, so the shift paths in and out see no skew and the new register is
+tested. That link is most likely in chain 0, where the 1.1 ECO put the error
+index flops. The chain then grows from 1,709 to 1,710 flops and, since every
+scan flop inverts, no longer inverts. At the top the bank's chain is one of
+the top's chains 6 to 13 for each bank, so four top chains grow by one and
+change polarity. The chip's test team gets the new length and polarity of
+those four chains with the hand-off. The run record names the chain.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Estimated before the first run from the release 1.2 layout with the flow's
+parasitics (SS setup, FF hold):
+
+============================  ==============  =================================
+Path                          1.2 slack       Expected after
+============================  ==============  =================================
+into ``b3_payload[29]`` D     +201 ps         +110 to +140 ps: the ``INVxp33``
+                                              driver gets about 9 um more wire,
+                                              and an ``AOI21`` and an inverter
+                                              follow it
+into the new flop's D         (new)           about +140 ps, like the index
+                                              flops' +163 to +170 ps, with a
+                                              ``NAND2`` and an ``OAI21`` in
+                                              place of an ``AO32``
+read of bit 29                (new)           over +500 ps
+through ``b2_op[1]`` QN       +92 ps          about +75 ps: the ``SDFHx1`` QN
+                                              gets a seventh load and about 5 um
+                                              of wire, 1.5 fF on 7.9 fF
+hold into the new flop        (new)           +40 ps or more: the shortest
+                                              path is its own QN through the
+                                              ``OAI21``, on one leaf
+hold into ``b3_payload[29]``  +80 ps          higher, since two gates are added
+============================  ==============  =================================
+
+The worst paths of the bank (+32.6 ps setup, +9.8 ps hold at sign-off) do not
+pass these nets, so both should stay within a few picoseconds. Should a new
+path miss hold, a spare buffer of a nearby cluster goes in front of the D
+pin. A metal-only fix adds no cell, and no cell is resized to pass.
+
+Layout
+~~~~~~
+
+A script on the bank's routed 1.2 database finds the spares and the tapped
+nets by name, checks them, takes the used inputs off their tie nets, makes
+the connections of the tables above and destroys the wires of every net
+whose pins changed. Incremental global routing and then detailed routing
+route only those nets and the new ones. No cell is added, moved, resized or
+removed, and the fillers and decaps stay in place, so the run never calls
+the placer or the filler. The bank's GDS, its LEF (which must equal release
+1.2's byte for byte) and its slow, fast and typical Liberty follow, each
+corner in a session of its own. The masks that change are found by comparing
+the 1.2 and 1.3 GDS layer by layer. Only routing layers and vias should
+differ, about M2 to M5 and their vias.
+
+Checks
+~~~~~~
+
+The spare-cell check gains the rule for a used spare: a spare whose output
+drives a net is used and must have no input left on a tie net, and a free
+spare keeps every input on its own cluster's tie net. The list in the
+hand-off marks each spare free or used, with the net that a used one drives.
+The scan shift check sees the new flop as a chain member. The bank's
+configuration keeps ports, pins, pin order, outline, placement and base
+layers against the 1.2 final layout, and the clock tree but for the new
+flop. The top's configuration reads the 1.3 bank's views and GDS, and its
+own layout is that of release 1.2.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Written before the first run, these are the goals of the frozen check:
+
+================  ===========================================  ==========
+Figure            Estimate                                     Goal
+================  ===========================================  ==========
+spares used       7: one flop, two inverters, two ``NAND2``,   7
+                  an ``AOI21`` and an ``OAI21``
+cells_added       none                                         0
+cells_removed,    none                                         0
+moved, resized
+nets_rerouted     7 new nets; 6 tapped nets; the chain link;   30 at most
+                  two tie nets; the clock leaf; the scan
+                  enable copy; up to 10 neighbours
+worst setup       +32.6 ps in 1.2, on a path the ECO does      +30 ps at
+                  not touch                                    least
+worst hold        +9.8 ps in 1.2                               +9 ps at
+                                                               least
+================  ===========================================  ==========
+
+At the top, nothing is rerouted and the bank's pins are those of 1.2.
