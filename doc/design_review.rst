@@ -381,3 +381,120 @@ check with spares.
      - minor
      - Every spare cell and tie net is marked do-not-touch in the database.
      - Frozen check of the next ECO
+
+Review of the error source ECO
+------------------------------
+
+The metal-only ECO of release 1.3 (plan, Release 1.3: error source, a
+metal-only ECO) was reviewed before its script, by building the change as
+planned on a copy of the routed 1.2 bank in memory, routing it and timing it
+at SS and FF, with a SAT proof on the 1.2 netlist for the operation code.
+Cases worked and found sound: the next-state and read equations against the
+RTL; ``uncorrectable`` can be 1 only for operations 0, 2 and 3 (every other
+value, the bucket write included, proved impossible), so ``b2_op[1]`` QN alone
+is the lookup under load; setup into the new flop (+156 ps) and through
+``b2_op[1]`` QN (+77 ps) and the read of bit 29 (+430 ps and more); hold at
+FF into the new flop (+48 ps) and on the leaf's other sinks (worst +13.9 ps);
+the leaf's arrival moving 1.3 to 2.1 ps; the chain link rule (11 candidate
+links on the leaf, the nearest in chain 0, none across leaves) and shift hold
+into ``error_index[9]`` (+31.7 to +39.1 ps); X after reset (``keep`` is the
+bank reset through buffers and inverters, so in reset D is 0 whatever the
+flop and ``uncorrectable`` hold); the clusters' composition and the distance
+target with one flop used (14.96 um); 18 nets rerouted with no neighbour
+moved; the interface text and its example. The bank's worst paths use no
+tapped net and not the new flop's leaf. One risk was named but not shown as a
+fault: equivalence must match a register named ``spare_bank_c08_sdff_0`` to
+the RTL's ``u_regs.error_lookup``, which no earlier release needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The used spares and their tie nets are do-not-touch in the 1.2
+       database (S-11), which refuses the first disconnect (ODB-0370 on the
+       instance, then ODB-0372 on the tie net). The plan did not say so, and
+       its script would stop there.
+     - serious
+     - The script clears the mark on the seven used spares and the two tie
+       nets for the edit and sets it again after it.
+     - ECO run log (run error-source-1); own spare-cell check on 1.3
+   * - M-2
+     - The used-spare rule fails a used spare with any input on a tie net,
+       so the constant 1 that release 1.2 offered (an inverter or NAND2 with
+       its input on the tie net), or an ``AOI21`` used as a NAND2 with B tied,
+       would fail a later fix.
+     - medium
+     - None for release 1.3, whose ten used inputs are all on functional
+       nets. The rule stays as the check's plan states it, and the plan and
+       the integration notes say that a fix that needs a constant changes the
+       rule first.
+     - Own check spare-cells-bad, case (f)
+   * - M-3
+     - The plan expected changes on about M2 to M5 and their vias. Three of
+       the rerouted nets already run on M6, and every moved pin changes a V1
+       cut.
+     - medium
+     - The plan allows V1 to V5 and M2 to M6, and a difference below V1
+       would mean a changed cell.
+     - Layer comparison of the 1.2 and 1.3 bank GDS (make error-source-masks)
+   * - M-4
+     - The test team was to be told only the new length and polarity. The new
+       flop becomes cell 1,652 of bank chain 0, so the 58 cells after it move,
+       and top chains 6, 8, 10 and 12 change, which the integration notes'
+       scan table gives as 1,709 and inverting.
+     - medium
+     - The plan and the integration notes give the chains, lengths,
+       polarity and the new position, and say that the patterns of those
+       four chains are generated again.
+     - Own check scan-shift on the 1.3 bank and top
+   * - M-5
+     - Timing estimates off: into ``b3_payload[29]`` about +109 ps against
+       +110 to +140 ps, because the tap on ``b2_op[1]`` QN, the heavier
+       ``INVxp33`` and the new gates lie on one path; hold into that flop
+       falls to +74.5 ps instead of rising; the shortest hold into the new
+       flop comes from ``b2_op[1]`` (+47.9 ps), not its own loop (+55.1 ps).
+     - medium
+     - The plan's table is corrected. No path misses.
+     - Run record error-source-1 (changed endpoints before and after);
+       sign-off slack
+   * - M-6
+     - The new flop's leaf already has the bank's slowest clock edge (47.4 ps
+       at the typical corner); the new sink at its far end reads 52.9 ps with
+       the flow's parasitics, against 60 ps.
+     - minor
+     - The plan states the figure and the margin.
+     - Sign-off clocks check of rfu_bank_error_source
+   * - M-7
+     - Counts in the plan: seven gates of each cluster stay free, not five,
+       and the flop's QN net routes to 18 um, not under 15 um.
+     - minor
+     - Text corrected.
+     - None needed
+   * - M-8
+     - "Spares used 7" is written as a goal of the frozen check, which has no
+       such figure.
+     - minor
+     - The own spare-cell check takes each level's planned count of used
+       spares and fails on any other.
+     - Own check spare-cells on 1.3
+   * - M-9
+     - The 1.2 plan says the flow keeps ``xp`` cells out of the design; the
+       1.2 bank holds 466, and the driver of the tapped bit 29 net is an
+       ``INVxp33`` that a layout repair step chose.
+     - minor
+     - Text corrected.
+     - None needed
+   * - M-10
+     - No four-state run reads bit 29 after reset. The X-after-reset check
+       sends one operation that needs no memory and watches only
+       ``rsp_valid``.
+     - minor
+     - The bank's run reads register 11 as its transaction and requires a
+       known, zero ``rsp_data`` with the response.
+     - Own check x-after-reset on every release

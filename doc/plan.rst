@@ -710,8 +710,10 @@ Kind           Cell                        Count  Width (um)
 That is 12 spare cells and one tie cell, 6.26 um of row (1.69 um2). The flop
 is the scan flop that every register of the design uses, so a spare flop can
 take a functional register's place and later join a chain. The cells are the
-x1 sizes rather than the ``xp`` ones, because the flow keeps ``xp`` cells out
-of the design and we want spares that the router already reaches well. A
+x1 sizes rather than the ``xp`` ones, because synthesis keeps ``xp`` cells out
+of the design and we want spares that the router already reaches well. (The
+layout's repair steps do use them: the 1.2 bank holds 466, most of them
+``INVxp33``.) A
 NAND2 or NOR2 with its inputs joined also serves as an inverter, and the
 XNOR2 with an inverter gives an XOR. The cluster has only a tie-low cell, so
 a constant 1 is taken from a NAND2 or an inverter with its input on the tie
@@ -1002,12 +1004,14 @@ Spare                       Connection                              Output net
                                                                     ``b3_payload[29]``
 ==========================  ======================================  =============
 
-Cluster 14's flops and its other five gates, and cluster 8's second flop and
-other five gates, stay free and tied. Cluster 8 keeps a free spare flop, so
+Cluster 14's flops and its other seven gates, and cluster 8's second flop and
+other seven gates, stay free and tied. Cluster 8 keeps a free spare flop, so
 the distance target of release 1.2 is unchanged. Cluster 8's flop stands at
 (31.3, 39.2) um, about 6 um from the register block, cluster 14's gates at
 y = 30.5 um beside it and cluster 8's gates at y = 43.7 um, about 7 um from
-``b3_payload[29]``. The new nets are therefore under 15 um each. Names are
+``b3_payload[29]``. The new nets are therefore under 20 um each; the
+longest, the flop's QN to the ``OAI21``, the inverter and the next scan
+input, routes to about 18 um. Names are
 the spares' own: an instance name is part of the base layers' netlist, and
 a rename would count as a removed and an added cell. The new nets are named
 ``eco_error_source_*``.
@@ -1020,7 +1024,10 @@ nearest error index flop, so it shares a leaf with the registers that decide
 its load and the tree gains one sink. One more pin of about 0.6 fF and a few
 microns of wire on a leaf make that leaf's sinks 1 to 2 ps later, which moves
 setup and hold of paths into and out of them by as much; the leaf buffer,
-its place and the rest of the tree stay as they are. The frozen check counts
+its place and the rest of the tree stay as they are. This leaf already has
+the bank's slowest clock edge, 47.4 ps at ``error_index[9]`` at the typical
+corner in release 1.2, and the new sink at its far end is expected near
+51 ps, within the limit of 60 ps. The frozen check counts
 the new sink as a change of the clock tree, so the bank's configuration
 lists this flop there with its reason.
 
@@ -1028,12 +1035,14 @@ The scan enable comes from the copy of the ``scan_en`` tree nearest the
 flop, as in the 1.1 ECO. The flop joins the chain at the link (a QN to SI
 net) between two register-block flops on its own leaf that passes nearest to
 it, so the shift paths in and out see no skew and the new register is
-tested. That link is most likely in chain 0, where the 1.1 ECO put the error
-index flops. The chain then grows from 1,709 to 1,710 flops and, since every
-scan flop inverts, no longer inverts. At the top the bank's chain is one of
-the top's chains 6 to 13 for each bank, so four top chains grow by one and
-change polarity. The chip's test team gets the new length and polarity of
-those four chains with the hand-off. The run record names the chain.
+tested. That link is the one from ``error_index[0]`` to ``error_index[9]``
+in chain 0, where the 1.1 ECO put the error index flops, so the new flop
+becomes cell 1,652 of the chain and the 58 cells after it move by one. The
+chain grows from 1,709 to 1,710 flops and, since every scan flop inverts, no
+longer inverts. At the top, bank ``b``'s chain 0 is top chain ``6 + 2b``, so
+top chains 6, 8, 10 and 12 grow to 1,710 and no longer invert. The chip's
+test team gets the new length, polarity and order of those four chains with
+the hand-off, and their patterns must be generated again.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -1044,10 +1053,12 @@ parasitics (SS setup, FF hold):
 ============================  ==============  =================================
 Path                          1.2 slack       Expected after
 ============================  ==============  =================================
-into ``b3_payload[29]`` D     +201 ps         +110 to +140 ps: the ``INVxp33``
-                                              driver gets about 9 um more wire,
-                                              and an ``AOI21`` and an inverter
-                                              follow it
+into ``b3_payload[29]`` D     +201 ps         about +109 ps: the worst path
+                                              starts at ``b2_op[1]``, so the
+                                              tap on its QN (+8 ps), the
+                                              ``INVxp33`` driver's 1.1 fF more
+                                              (+20 ps), the ``AOI21`` and the
+                                              inverter (+62 ps) add up
 into the new flop's D         (new)           about +140 ps, like the index
                                               flops' +163 to +170 ps, with a
                                               ``NAND2`` and an ``OAI21`` in
@@ -1056,14 +1067,19 @@ read of bit 29                (new)           over +500 ps
 through ``b2_op[1]`` QN       +92 ps          about +75 ps: the ``SDFHx1`` QN
                                               gets a seventh load and about 5 um
                                               of wire, 1.5 fF on 7.9 fF
-hold into the new flop        (new)           +40 ps or more: the shortest
-                                              path is its own QN through the
-                                              ``OAI21``, on one leaf
-hold into ``b3_payload[29]``  +80 ps          higher, since two gates are added
+hold into the new flop        (new)           about +48 ps, from ``b2_op[1]``,
+                                              whose leaf is earlier; its own
+                                              QN loop gives +55 ps
+hold into ``b3_payload[29]``  +80 ps          about +74 ps: the new flop's
+                                              path through three gates is
+                                              shorter than the read mux
 ============================  ==============  =================================
 
-The worst paths of the bank (+32.6 ps setup, +9.8 ps hold at sign-off) do not
-pass these nets, so both should stay within a few picoseconds. Should a new
+The first estimates, +110 to +140 ps into ``b3_payload[29]`` and a higher
+hold there, took the three changes on that path one at a time; the review
+(design review, error source) worked them on the layout. The worst paths of
+the bank (+32.6 ps setup, +9.8 ps hold at sign-off) do not pass these nets,
+so both should stay within a few picoseconds. Should a new
 path miss hold, a spare buffer of a nearby cluster goes in front of the D
 pin. A metal-only fix adds no cell, and no cell is resized to pass.
 
@@ -1079,8 +1095,13 @@ removed, and the fillers and decaps stay in place, so the run never calls
 the placer or the filler. The bank's GDS, its LEF (which must equal release
 1.2's byte for byte) and its slow, fast and typical Liberty follow, each
 corner in a session of its own. The masks that change are found by comparing
-the 1.2 and 1.3 GDS layer by layer. Only routing layers and vias should
-differ, about M2 to M5 and their vias.
+the 1.2 and 1.3 GDS layer by layer. Only V1 to V5 and M2 to M6 may differ:
+every moved pin changes a V1 cut, and three of the rerouted nets already run
+on M6. A difference below V1 would mean a changed cell.
+
+The spares and tie nets are do-not-touch in the 1.2 database, which refuses
+any change of their pins, so the script clears the mark on the seven used
+spares and the two tie nets for the edit and sets it again after it.
 
 Checks
 ~~~~~~
@@ -1088,7 +1109,12 @@ Checks
 The spare-cell check gains the rule for a used spare: a spare whose output
 drives a net is used and must have no input left on a tie net, and a free
 spare keeps every input on its own cluster's tie net. The list in the
-hand-off marks each spare free or used, with the net that a used one drives.
+hand-off marks each spare free or used, with the net that a used one drives,
+and the check fails unless each level uses as many spares as its release
+plans (7 in the bank of release 1.3, none elsewhere). The rule leaves no way
+to take a constant from the tie net for a used spare, which release 1.2
+offered: release 1.3 needs none, and a later fix that does must change the
+rule first.
 The scan shift check sees the new flop as a chain member. The bank's
 configuration keeps ports, pins, pin order, outline, placement and base
 layers against the 1.2 final layout, and the clock tree but for the new
