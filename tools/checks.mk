@@ -14,10 +14,12 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # partitions' abstracts and the top's final DEF. Release 1.1 changes only the
 # bank (ECO error_index). The top keeps the netlist and wiring of 1.0, so its
 # flow files stay those of variant base. Release 1.2 adds spare cells to every
-# level (variant spare_cells). The top's DEF is the one that its sign-off
+# level (variant spare_cells). Release 1.3 changes the bank's metal only
+# (variant error_source); its front end is that of 1.2, and its top is the
+# 1.2 top with the 1.3 bank's GDS. The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
-OWN_RELEASE ?= 1.2
+OWN_RELEASE ?= 1.3
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
 own_run_rfu_frontend := rfu_frontend
 own_variant_rfu_frontend := base
@@ -44,8 +46,18 @@ own_variant_rfu_top := spare_cells
 OWN_BANK_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_bank/views/rfu_bank.lef
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
 OWN_TOP_DEF := $(OWN_ROOT)/build/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+else ifeq ($(OWN_RELEASE),1.3)
+own_run_rfu_bank := rfu_bank_error_source
+own_run_rfu_frontend := rfu_frontend_spare_cells
+own_run_rfu_top := rfu_top_error_source
+own_variant_rfu_bank := error_source
+own_variant_rfu_frontend := spare_cells
+own_variant_rfu_top := error_source
+OWN_BANK_LEF := $(OWN_ROOT)/build/eco/error_source/rfu_bank/views/rfu_bank.lef
+OWN_FRONTEND_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+OWN_TOP_DEF := $(OWN_ROOT)/build/rfu_top/pnr/results/asap7/rfu_top/error_source/final.def
 else
-$(error OWN_RELEASE is 1.0, 1.1 or 1.2, not "$(OWN_RELEASE)")
+$(error OWN_RELEASE is 1.0, 1.1, 1.2 or 1.3, not "$(OWN_RELEASE)")
 endif
 OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 
@@ -59,7 +71,7 @@ own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
 own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
-OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2,$(OWN_RELEASE)),spare-cells)
+OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2 1.3,$(OWN_RELEASE)),spare-cells)
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
@@ -133,8 +145,8 @@ ir-share:
 	@python3 $(OWN_SCRIPTS)/ir_share.py --top $(call own_signoff,rfu_top)/report.json \
 	  --partition $(call own_signoff,rfu_bank)/report.json --partition $(call own_signoff,rfu_frontend)/report.json
 
-# Spare cells of release 1.2: the hand-off's lists and the distance targets
-# of the plan (Release 1.2: spare cells)
+# Spare cells of release 1.2 and later: the hand-off's lists, free or used,
+# and the distance targets of the plan (Release 1.2: spare cells)
 OWN_CELL_LEFS := $(OWN_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(OWN_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(addprefix $(OWN_LEF)/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 own_spare_target_rfu_bank := 20
@@ -175,7 +187,7 @@ spare-cells-bad:
 	  esac; \
 	  python3 $(OWN_SCRIPTS)/spare_cells_bad.py $$args --work $(OWN_BUILD)/spare_bad/$$level \
 	    > $(OWN_BUILD)/spare_bad/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -n 7 $(OWN_BUILD)/spare_bad/$$level.log; \
+	  tail -n 9 $(OWN_BUILD)/spare_bad/$$level.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spare-cells-bad: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells-bad: PASS"
 

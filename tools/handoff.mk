@@ -8,7 +8,7 @@ HANDOFF_FLAT = $(OWN_BUILD)/flat
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/scripts
 
 .PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index \
-  pnr-rfu_top-views-spare_cells
+  pnr-rfu_top-views-spare_cells pnr-rfu_top-views-error_source
 
 # Abstract and timing views of the whole top for the chip's floorplan, written
 # as the partitions' are. Each corner has its own session, and the SDC drops
@@ -62,12 +62,38 @@ pnr-rfu_top-views-spare_cells: spare-layout-rfu_top
 	mkdir -p $(SPARE_TOP_VIEWS)
 	cp $(addprefix $(SPARE_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(SPARE_TOP_VIEWS)/
 
+# Views of the top of release 1.3, from its variant error_source with the 1.3
+# bank's and the 1.2 front end's views. The top's wiring is that of 1.2, so
+# its SPEF is taken from variant spare_cells.
+SOURCE_TOP_VIEWS = $(SOURCE_HOME)/rfu_top/views
+
+pnr-rfu_top-views-error_source: error-source-top
+	rm -f $(addprefix $(SOURCE_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib)
+	cp $(SOURCE_TOP_RESULTS)/6_final.odb $(SOURCE_TOP_RESULTS)/6_views.odb
+	sed -e '/^set_driving_cell/{:join' -e '/\\$$/{N;b join' -e '}' -e 'd' -e '}' \
+	  $(SOURCE_TOP_RESULTS)/6_final.sdc > $(SOURCE_TOP_RESULTS)/6_views.sdc
+	! grep -q set_driving_cell $(SOURCE_TOP_RESULTS)/6_views.sdc
+	cp $(SPARE_TOP_RESULTS)/6_final.spef $(SOURCE_TOP_RESULTS)/6_views.spef
+	$(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SOURCE_NAME) BANK_VIEWS=$(abspath $(SOURCE_VIEWS)) \
+	  FRONTEND_VIEWS=$(abspath $(call spare_views,rfu_frontend)) CORNERS=slow ABSTRACT_SOURCE=6_views \
+	  do-generate_abstract > $(call pnr_work,rfu_top)/views_$(SOURCE_NAME)_slow.log 2>&1
+	$(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SOURCE_NAME) BANK_VIEWS=$(abspath $(SOURCE_VIEWS)) \
+	  FRONTEND_VIEWS=$(abspath $(call spare_views,rfu_frontend)) CORNERS=fast ABSTRACT_SOURCE=6_views \
+	  do-generate_abstract > $(call pnr_work,rfu_top)/views_$(SOURCE_NAME)_fast.log 2>&1
+	mkdir -p $(SOURCE_TOP_VIEWS)
+	cp $(addprefix $(SOURCE_TOP_RESULTS)/,rfu_top.lef rfu_top_slow.lib rfu_top_fast.lib) $(SOURCE_TOP_VIEWS)/
+
 # Layouts and views in two calls, partitions first. The top's stages read the
 # partitions' views and GDS but do not depend on their rules, so one call with
 # -j could start the top too early. Release 1.1 also starts from the 1.0
 # partitions, since the ECO works on the 1.0 bank and the front end is
 # unchanged.
-ifeq ($(OWN_RELEASE),1.2)
+ifeq ($(OWN_RELEASE),1.3)
+handoff-layouts:
+	$(MAKE) --no-print-directory error-source-views spare-views-rfu_frontend
+	$(MAKE) --no-print-directory pnr-rfu_top-views-error_source
+	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) spare-cells
+else ifeq ($(OWN_RELEASE),1.2)
 handoff-layouts:
 	$(MAKE) --no-print-directory spare-views
 	$(MAKE) --no-print-directory pnr-rfu_top-views-spare_cells
