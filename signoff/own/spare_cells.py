@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of one level's final DEF: composition, tied inputs, open outputs and reach to the registers."""
+"""Spare cell clusters of one level's final DEF: composition, free and used spares, tie nets and register reach."""
 
 import argparse
 import hashlib
@@ -241,8 +241,24 @@ def signal_pins(component, macros, failures):
     return macro.directions
 
 
-def check_connections(level, clusters, macros, pins_of_net, net_of_pin, failures):
-    """Tie inputs, open outputs and clean tie nets. Returns the free spare flops."""
+def spare_states(clusters, macros, pins_of_net, net_of_pin):
+    """Output net of each used spare by name, a spare whose output shares its net with another pin or a port."""
+    used = {}
+    for kinds in clusters.values():
+        for kind, found in kinds.items():
+            if kind == TIE_KIND:
+                continue
+            for component in found.values():
+                macro = macros.get(component.cell)
+                for pin, direction in (macro.directions.items() if macro else ()):
+                    net = net_of_pin.get((component.name, pin))
+                    if direction == "OUTPUT" and net is not None and len(pins_of_net[net]) > 1:
+                        used[component.name] = net
+    return used
+
+
+def check_connections(level, clusters, macros, pins_of_net, net_of_pin, used, failures):
+    """Inputs of free and used spares and clean tie nets. Returns the free spare flops."""
     owners = {component.name: (number, component) for number, kinds in clusters.items()
               for found in kinds.values() for component in found.values()}
     for (instance, pin), net in net_of_pin.items():
@@ -251,7 +267,8 @@ def check_connections(level, clusters, macros, pins_of_net, net_of_pin, failures
             if macro is not None and pin not in macro.directions:
                 failures.add("unknown pin", f"{instance} {pin} on net {net} is not a signal pin of {macro.name}")
 
-    free_flops = []
+    # Tie net of each cluster
+    tie_nets = {}
     for number in sorted(clusters):
         prefix = f"spare_{level}_c{number:02d}"
         tie = clusters[number].get(TIE_KIND, {}).get(0)
@@ -262,33 +279,40 @@ def check_connections(level, clusters, macros, pins_of_net, net_of_pin, failures
             failures.add("tie cell", f"{tie.name} {TIE_PIN} is on no net")
         elif tie_net != f"{prefix}_tie":
             failures.add("tie cell", f"{tie.name} {TIE_PIN} drives {tie_net}, expected {prefix}_tie")
+        tie_nets[number] = tie_net
+    any_tie = {net for net in tie_nets.values() if net is not None}
+    any_tie |= {f"spare_{level}_c{number:02d}_tie" for number in clusters} & set(pins_of_net)
 
+    free_flops = []
+    for number in sorted(clusters):
+        prefix = f"spare_{level}_c{number:02d}"
+        tie_net = tie_nets[number]
         for kind, found in sorted(clusters[number].items()):
             if kind == TIE_KIND:
                 continue
             for component in found.values():
                 tied = True
                 for pin, direction in signal_pins(component, macros, failures).items():
+                    if direction != "INPUT":
+                        continue
                     net = net_of_pin.get((component.name, pin))
-                    if direction == "INPUT":
-                        if net is None:
-                            failures.add("floating input", f"{component.name} {pin}")
-                            tied = False
-                        elif net != tie_net:
-                            expected = tie_net or f"a net driven by {prefix}_{TIE_KIND}_0 {TIE_PIN}"
-                            failures.add("input off tie net", f"{component.name} {pin} is on {net}, not {expected}")
-                            tied = False
-                    elif direction == "OUTPUT" and net is not None:
-                        others = [item for item in pins_of_net[net] if item != (component.name, pin)]
-                        if others:
-                            shown = " ".join(f"({instance} {other})" for instance, other in others[:3])
-                            failures.add("driving output", f"{component.name} {pin} on {net} with {shown}"
-                                         + (" ..." if len(others) > 3 else ""))
-                if kind == FLOP_KIND and tied and tie_net is not None:
+                    if net is None:
+                        failures.add("floating input", f"{component.name} {pin}")
+                        tied = False
+                    elif component.name in used:
+                        if net in any_tie:
+                            failures.add("used spare on tie net", f"{component.name} {pin} is on {net}, "
+                                         f"while its output drives {used[component.name]}")
+                    elif net != tie_net:
+                        expected = tie_net or f"a net driven by {prefix}_{TIE_KIND}_0 {TIE_PIN}"
+                        failures.add("input off tie net", f"{component.name} {pin} is on {net}, not {expected}")
+                        tied = False
+                if kind == FLOP_KIND and tied and tie_net is not None and component.name not in used:
                     free_flops.append(component)
 
-        names = {prefix + "_tie", tie_net} - {None}
-        for net in sorted(names):
+        # A used spare's input on a tie net is reported above, whatever its cluster
+        tie = clusters[number].get(TIE_KIND, {}).get(0)
+        for net in sorted({prefix + "_tie", tie_net} - {None}):
             for instance, pin in pins_of_net.get(net, []):
                 if tie is not None and (instance, pin) == (tie.name, TIE_PIN):
                     continue
@@ -296,8 +320,11 @@ def check_connections(level, clusters, macros, pins_of_net, net_of_pin, failures
                     failures.add("tie net load", f"{net} reaches port {pin}")
                     continue
                 owner, component = owners.get(instance, (None, None))
-                macro = macros.get(component.cell) if owner == number else None
-                if macro is None or macro.directions.get(pin) != "INPUT":
+                macro = macros.get(component.cell) if component is not None else None
+                is_input = macro is not None and macro.directions.get(pin) == "INPUT"
+                if is_input and instance in used:
+                    continue
+                if not is_input or owner != number:
                     failures.add("tie net load", f"{net} reaches {instance} {pin}")
     return free_flops
 
@@ -325,15 +352,20 @@ def register_reach(components, macros, units, free_flops, target, failures):
     return worst, worst_name, total / len(registers), len(registers)
 
 
-def write_list(path, def_path, level, clusters, macros, units):
+def write_list(path, def_path, level, clusters, macros, units, used):
     digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()[:16]
     lines = [f"# spare cells of {display(def_path)} (sha256 {digest}), written by {display(__file__)}",
-             "name,cell,cluster,x_um,y_um,orientation"]
+             "name,cell,cluster,x_um,y_um,orientation,state,output_net"]
     for number in sorted(clusters):
-        found = [component for kinds in clusters[number].values() for component in kinds.values()]
-        for component in sorted(found, key=lambda item: item.name):
+        found = [(kind, component) for kind, kinds in clusters[number].items() for component in kinds.values()]
+        for kind, component in sorted(found, key=lambda item: item[1].name):
             x, y = centre(component, macros[component.cell], units)
-            lines.append(f"{component.name},{component.cell},c{number:02d},{x:.4f},{y:.4f},{component.orientation}")
+            if kind == TIE_KIND:
+                state = ""
+            else:
+                state = "used" if component.name in used else "free"
+            lines.append(f"{component.name},{component.cell},c{number:02d},{x:.4f},{y:.4f},{component.orientation},"
+                         f"{state},{used.get(component.name, '')}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
     return len(lines) - 2
@@ -347,6 +379,7 @@ def main():
     parser.add_argument("--target-um", type=float, required=True,
                         help="largest distance from a register to the nearest free spare flop")
     parser.add_argument("--list", help="CSV of the spare cells to write")
+    parser.add_argument("--used", type=int, required=True, help="spares that the release plans to use at this level")
     args = parser.parse_args()
     label = f"spare-cells {args.level}"
     failures = Failures()
@@ -386,7 +419,9 @@ def main():
         failures.add("no spare", f"no component named spare_{args.level}_c<NN>_<kind>_<n>")
         verdict()
     check_composition(clusters, failures)
-    free_flops = check_connections(args.level, clusters, macros, design["pins_of_net"], design["net_of_pin"], failures)
+    used = spare_states(clusters, macros, design["pins_of_net"], design["net_of_pin"])
+    free_flops = check_connections(args.level, clusters, macros, design["pins_of_net"], design["net_of_pin"], used,
+                                   failures)
 
     spares = [component for kinds in clusters.values() for found in kinds.values() for component in found.values()]
     kinds = Counter({kind: 0 for kind in CLUSTER})
@@ -397,6 +432,18 @@ def main():
     print(f"{label}  cells {', '.join(f'{kind} {kinds[kind]}' for kind in CLUSTER)} ({len(spares)} in all)")
     print(f"{label}  spare area {area:.3f} um2")
 
+    used_kinds = defaultdict(list)
+    for cluster in clusters.values():
+        for kind, found in cluster.items():
+            used_kinds[kind] += [component.name for component in found.values() if component.name in used]
+    shown = ", ".join(f"{kind} {len(used_kinds[kind])}" for kind in CLUSTER if used_kinds[kind])
+    print(f"{label}  used spares {len(used)} of {len(spares) - kinds[TIE_KIND]}" + (f" ({shown})" if shown else ""))
+    for kind in CLUSTER:
+        for name in sorted(used_kinds[kind]):
+            print(f"{label}  used {kind} {name} drives {used[name]}")
+    if len(used) != args.used:
+        failures.add("used count", f"{len(used)} spares used, {args.used} planned")
+
     reach = register_reach(components, macros, units, free_flops, args.target_um, failures)
     print(f"{label}  free spare flops {len(free_flops)} of {kinds[FLOP_KIND]}")
     if reach:
@@ -406,7 +453,7 @@ def main():
         print(f"{label}  mean distance {mean:.2f} um")
 
     if args.list:
-        rows = write_list(args.list, args.def_path, args.level, clusters, macros, units)
+        rows = write_list(args.list, args.def_path, args.level, clusters, macros, units, used)
         print(f"{label}  list {args.list} ({rows} cells)")
     verdict()
 

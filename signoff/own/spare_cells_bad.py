@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Bad copies of a DEF with spare cells, each of which the spare cell check must fail for its own reason."""
+"""Copies of a DEF with spare cells that the spare cell check must fail, each for its own reason, or pass."""
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -22,6 +23,7 @@ class Copy:
         self.components = set()
         self.connections = set()
         self.additions = []
+        self.nets = []
 
     def remove_component(self, name):
         self.components.add(name)
@@ -31,6 +33,14 @@ class Copy:
 
     def add_connection(self, net, instance, pin):
         self.additions.append((net, instance, pin))
+
+    def add_net(self, net, pins):
+        self.nets.append((net, pins))
+
+    def move_connection(self, net, instance, pin, net_of_pin):
+        if (instance, pin) in net_of_pin:
+            self.remove_connection(instance, pin)
+        self.add_connection(net, instance, pin)
 
     def remove_cell(self, component, net_of_pin):
         self.remove_component(component.name)
@@ -49,10 +59,12 @@ class Copy:
                           "", len(self.connections)))
         for net, instance, pin in self.additions:
             edits.append((rf"^([ \t]*- {re.escape(net)})(\s)", rf"\1 ( {instance} {pin} )\2", 1))
-        return self.section(text, "NETS", 0, edits)
+        added = "".join(f"    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+                        + " + USE SIGNAL ;\n" for net, pins in self.nets)
+        return self.section(text, "NETS", len(self.nets), edits, added)
 
     @staticmethod
-    def section(text, keyword, change, edits):
+    def section(text, keyword, change, edits, added=""):
         header = re.search(rf"^\s*{keyword}\s+(\d+)\s*;", text, flags=re.M)
         end = re.compile(rf"^\s*END\s+{keyword}\b", flags=re.M).search(text, header.end())
         body = text[header.end():end.start()]
@@ -61,15 +73,18 @@ class Copy:
             if count != expected:
                 raise ValueError(f"{count} of {expected} edits made in {keyword}")
         declared = int(header.group(1)) + change
-        return text[:header.start(1)] + str(declared) + text[header.end(1):header.end()] + body + text[end.start():]
+        return (text[:header.start(1)] + str(declared) + text[header.end(1):header.end()] + body + added
+                + text[end.start():])
 
 
 def cases(level, design, macros):
-    """Each case as (label, expected reason, edit of a Copy, description)."""
+    """Each case as (label, expected reason, edit of a Copy, description, used spare). A case without a reason must
+    pass, and the check must then report exactly that spare as used, as (kind, name, output net)."""
     clusters = find_spares(level, design["components"], Failures())
     if not clusters:
         raise ValueError(f"the DEF has no spare cells of level {level}")
     net_of_pin = design["net_of_pin"]
+    pins_of_net = design["pins_of_net"]
     first = clusters[min(clusters)]
     prefix = f"spare_{level}_c{min(clusters):02d}"
     tie = first[TIE_KIND][0]
@@ -85,7 +100,13 @@ def cases(level, design, macros):
     output = next(pin for pin, direction in macros[inverter.cell].directions.items() if direction == "OUTPUT")
     registers = sorted(component.name for component in design["components"].values()
                        if component.cell.startswith(REGISTER_PREFIXES) and not component.name.startswith("spare_"))
-    functional = next(net_of_pin[(name, "D")] for name in registers if (name, "D") in net_of_pin)
+    target = next(name for name in registers if (name, "D") in net_of_pin)
+    functional = net_of_pin[(target, "D")]
+    other = next(net_of_pin[(name, "D")] for name in registers
+                 if net_of_pin.get((name, "D")) not in (None, functional))
+
+    def pins(component, wanted):
+        return sorted(pin for pin, direction in macros[component.cell].directions.items() if direction == wanted)
 
     def join_output(copy):
         if (inverter.name, output) in net_of_pin:
@@ -109,26 +130,61 @@ def cases(level, design, macros):
     kind, (_, count) = next((kind, entry) for kind, entry in CLUSTER.items() if kind not in (TIE_KIND, FLOP_KIND))
     missing = first[kind][count - 1]
 
+    # A spare put in front of the register's D pin, on a net of its own
+    def insert(copy, component, sources, new_net):
+        for pin, net in zip(pins(component, "INPUT"), sources):
+            copy.move_connection(net, component.name, pin, net_of_pin)
+        copy.remove_connection(target, "D")
+        copy.add_net(new_net, [(component.name, pins(component, "OUTPUT")[0]), (target, "D")])
+
+    gate = first["aoi21"][0]
+    gate_inputs = pins(gate, "INPUT")
+    gate_net = f"{gate.name}_{pins(gate, 'OUTPUT')[0]}"
+    buffer = first["buf"][0]
+    buffer_net = f"{buffer.name}_{pins(buffer, 'OUTPUT')[0]}"
+    if {gate_net, buffer_net} & set(pins_of_net):
+        raise ValueError(f"the DEF already has a net {gate_net} or {buffer_net}")
+
     return [
         ("(a) input off its tie net", "floating input", lambda copy: copy.remove_connection(*tied[0]),
-         f"{tied[0][0]} {tied[0][1]} taken off {tie_net}"),
-        ("(b) output on a functional net", "driving output", join_output,
-         f"{inverter.name} {output} joined to {functional}"),
-        ("(c) tie cell removed", "tie cell", drop_tie, f"{tie.name} removed"),
+         f"{tied[0][0]} {tied[0][1]} taken off {tie_net}", None),
+        ("(b) output on a functional net", "used spare on tie net", join_output,
+         f"{inverter.name} {output} joined to {functional}, its input left on {tie_net}", None),
+        ("(c) tie cell removed", "tie cell", drop_tie, f"{tie.name} removed", None),
         ("(d) spare flops of the west half removed", "distance", drop_west_flops,
-         f"{len(west_flops)} spare flops west of x = {middle:.2f} um removed"),
+         f"{len(west_flops)} spare flops west of x = {middle:.2f} um removed", None),
         ("(e) cluster short of one cell", "composition", lambda copy: copy.remove_cell(missing, net_of_pin),
-         f"{missing.name} removed from {prefix}"),
+         f"{missing.name} removed from {prefix}", None),
+        ("(f) used spare with one input tied", "used spare on tie net",
+         lambda copy: insert(copy, gate, ([functional, other] * len(gate_inputs))[:len(gate_inputs) - 1], gate_net),
+         f"{gate.name} drives {target} D on {gate_net}, {' and '.join(gate_inputs[:-1])} moved to {functional} "
+         f"and {other}, {gate_inputs[-1]} left on {tie_net}", None),
+        ("(g) spare buffer used", None, lambda copy: insert(copy, buffer, [functional], buffer_net),
+         f"{buffer.name} put in front of {target} D, from {functional} to {buffer_net}",
+         ("buf", buffer.name, buffer_net)),
     ]
 
 
-def run_check(path, args):
-    command = [sys.executable, str(CHECK), str(path), "--level", args.level, "--target-um", str(args.target_um)]
+def run_check(path, args, listing=None, used=None):
+    used = args.used if used is None else used
+    command = [sys.executable, str(CHECK), str(path), "--level", args.level, "--target-um", str(args.target_um),
+               "--used", str(used)]
     for lef in args.lef:
         command += ["--lef", lef]
+    if listing:
+        command += ["--list", str(listing)]
     result = subprocess.run(command, capture_output=True, text=True)
     lines = result.stdout.strip().splitlines()
-    return result.returncode, lines[-1] if lines else f"no output, exit {result.returncode}: {result.stderr.strip()[-200:]}"
+    verdict = lines[-1] if lines else f"no output, exit {result.returncode}: {result.stderr.strip()[-200:]}"
+    return result.returncode, verdict, lines
+
+
+def used_in_list(listing):
+    """(name, output net) of each row that the list marks used."""
+    if not listing.is_file():
+        return None
+    rows = csv.DictReader(line for line in listing.read_text().splitlines() if not line.startswith("#"))
+    return [(row["name"], row["output_net"]) for row in rows if row.get("state") == "used"]
 
 
 def main():
@@ -137,17 +193,31 @@ def main():
     parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target-um", type=float, required=True)
-    parser.add_argument("--work", required=True, help="folder for the bad copies")
+    parser.add_argument("--used", type=int, required=True, help="spares used in the given DEF")
+    parser.add_argument("--work", required=True, help="folder for the copies")
     args = parser.parse_args()
     label = f"spare-cells-bad {args.level}"
     failed = []
 
-    code, verdict = run_check(args.def_path, args)
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    given = work / "given.csv"
+    given.unlink(missing_ok=True)
+    code, verdict, _ = run_check(args.def_path, args, given)
     good = code == 0 and verdict.endswith(": PASS")
+    before = set(used_in_list(given) or [])
     print(f"{label}  good DEF {args.def_path}")
     print(f"{label}    {verdict}  {'PASS' if good else 'FAIL'}")
     if not good:
         failed.append("good DEF")
+
+    # The same DEF against a plan that uses one more spare
+    code, verdict, _ = run_check(args.def_path, args, used=args.used + 1)
+    caught = code == 1 and re.search(r": FAIL \(.*\bused count \d+", verdict) is not None
+    print(f"{label}  (h) the given DEF against {args.used + 1} planned spares")
+    print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for used count)")
+    if not caught:
+        failed.append("(h)")
 
     try:
         failures = Failures()
@@ -161,11 +231,9 @@ def main():
         print(f"{label}: FAIL (no bad copies made: {error!r})")
         sys.exit(1)
 
-    work = Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
-    for name, reason, change, description in plans:
+    for name, reason, change, description, spare in plans:
         copy = Copy()
-        path = work / f"{Path(args.def_path).stem}_bad_{name[1]}.def"
+        path = work / f"{Path(args.def_path).stem}_{'bad' if reason else 'good'}_{name[1]}.def"
         try:
             change(copy)
             path.write_text(copy.apply(text))
@@ -173,11 +241,26 @@ def main():
             print(f"{label}  {name}: cannot make the copy ({error})  FAIL")
             failed.append(name[:3])
             continue
-        code, verdict = run_check(path, args)
-        caught = code == 1 and re.search(rf": FAIL \(.*\b{re.escape(reason)} \d+", verdict) is not None
         print(f"{label}  {name}: {description}")
-        print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for {reason})")
-        if not caught:
+        if reason:
+            code, verdict, _ = run_check(path, args)
+            caught = code == 1 and re.search(rf": FAIL \(.*\b{re.escape(reason)} \d+", verdict) is not None
+            print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for {reason})")
+            if not caught:
+                failed.append(name[:3])
+            continue
+
+        # A good copy must pass with its spare reported and listed as used
+        kind, spare_name, output_net = spare
+        listing = path.with_suffix(".csv")
+        listing.unlink(missing_ok=True)
+        code, verdict, lines = run_check(path, args, listing, used=args.used + 1)
+        reported = any(line.endswith(f"  used {kind} {spare_name} drives {output_net}") for line in lines)
+        listed = [row for row in used_in_list(listing) or [] if row not in before] == [(spare_name, output_net)]
+        accepted = code == 0 and verdict.endswith(": PASS") and reported and listed
+        print(f"{label}    {verdict}  {'PASS' if accepted else 'FAIL'} (expected PASS with {spare_name} used"
+              + ("" if reported else ", not reported") + ("" if listed else ", not listed") + ")")
+        if not accepted:
             failed.append(name[:3])
 
     print(f"{label}: FAIL ({', '.join(failed)})" if failed else f"{label}: PASS")
