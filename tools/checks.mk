@@ -146,7 +146,8 @@ ir-share:
 	  --partition $(call own_signoff,rfu_bank)/report.json --partition $(call own_signoff,rfu_frontend)/report.json
 
 # Spare cells of release 1.2 and later: the hand-off's lists, free or used,
-# and the distance targets of the plan (Release 1.2: spare cells)
+# the distance targets of the plan (Release 1.2: spare cells) and the spares
+# that each release plans to use
 OWN_CELL_LEFS := $(OWN_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(OWN_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(addprefix $(OWN_LEF)/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 own_spare_target_rfu_bank := 20
@@ -156,8 +157,12 @@ own_spare_name_rfu_bank := bank
 own_spare_name_rfu_frontend := frontend
 own_spare_name_rfu_top := top
 own_def = $(if $(filter rfu_top,$(1)),$(own_top_def),$(firstword $(wildcard $(call own_signoff,$(1))/layout/final.def) $(call own_flow,$(1))/6_final.def))
+own_spare_used_rfu_bank := $(if $(filter 1.3,$(OWN_RELEASE)),7,0)
+own_spare_used_rfu_frontend := 0
+own_spare_used_rfu_top := 0
 own_spare_args = $(call own_def,$(1)) --level $(own_spare_name_$(1)) $(addprefix --lef ,$(OWN_CELL_LEFS)) \
-  $(if $(filter rfu_top,$(1)),--lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF)) --target-um $(own_spare_target_$(1))
+  $(if $(filter rfu_top,$(1)),--lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF)) --target-um $(own_spare_target_$(1)) \
+  --used $(own_spare_used_$(1))
 
 .PHONY: spare-cells spare-cells-bad
 spare-cells:
@@ -187,7 +192,7 @@ spare-cells-bad:
 	  esac; \
 	  python3 $(OWN_SCRIPTS)/spare_cells_bad.py $$args --work $(OWN_BUILD)/spare_bad/$$level \
 	    > $(OWN_BUILD)/spare_bad/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -n 9 $(OWN_BUILD)/spare_bad/$$level.log; \
+	  tail -n 11 $(OWN_BUILD)/spare_bad/$$level.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spare-cells-bad: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells-bad: PASS"
 
