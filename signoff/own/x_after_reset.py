@@ -18,14 +18,17 @@ CYCLES_AFTER = 40
 FIRST_ACCEPTED = 4
 PERIOD_NS = 10
 
-# The one transaction after reset needs no memory, which reset leaves unknown
+# The one transaction after reset needs no memory, which reset leaves unknown.
+# The bank's reads the error index register (address 11), whose response must
+# carry the value that reset gives it.
 LEVELS = {
     "rfu_top": {"valid": "desc_valid", "outputs": ["result_valid"],
                 "transaction": {"desc_data[299:298]": "2'd3"}},
     "rfu_frontend": {"valid": "desc_valid", "outputs": ["slot_valid", "meta_valid"],
                      "transaction": {"desc_data[299:298]": "2'd3"}},
     "rfu_bank": {"valid": "req_valid", "outputs": ["rsp_valid"],
-                 "transaction": {"req_op": "4'd10"}},
+                 "transaction": {"req_op": "4'd9", "req_index": "10'd11"},
+                 "response": ("rsp_valid", "rsp_data", "32'd0")},
 }
 
 
@@ -59,6 +62,20 @@ def testbench(module, level, path):
             "      end",
             f"      if (|{name}) high++;",
         ]
+    response = setting.get("response")
+    if response:
+        strobe, data, value = response
+        if data not in module.ports:
+            fail(level, f"{level} has no port {data}")
+        checks += [
+            f"      if ({strobe} === 1'b1) begin",
+            "        responses++;",
+            f"        if ({data} !== {value}) begin",
+            f"          $display(\"cycle %0d: {data} is %h, expected %h\", cycle, {data}, {value});",
+            "          unknown++;",
+            "        end",
+            "      end",
+        ]
     transaction = [f"    {field} = {value};" for field, value in setting["transaction"].items()]
     reset_start = CYCLES_BEFORE
     release = reset_start + RESET_CYCLES
@@ -73,6 +90,7 @@ def testbench(module, level, path):
         "  int unknown;",
         "  int high;",
         "  int sampled;",
+        "  int responses;",
         "",
         "  task automatic next_inputs();",
         *randomize,
@@ -101,7 +119,8 @@ def testbench(module, level, path):
         "    end",
         f"    $display(\"{', '.join(setting['outputs'])}: %0d cycles sampled from cycle f+{KNOWN_FROM}, "
         f"%0d unknown, %0d with a bit high\", sampled, unknown, high);",
-        "    if (unknown == 0 && sampled > 0)",
+        *([f"    $display(\"{response[1]}: %0d responses, each {response[2]}\", responses);"] if response else []),
+        f"    if (unknown == 0 && sampled > 0{' && responses == 1' if response else ''})",
         f"      $display(\"x-after-reset {level}: PASS\");",
         "    else",
         f"      $error(\"x-after-reset {level}: FAIL (%0d unknown samples)\", unknown);",
