@@ -14,6 +14,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/spare.mk
+include tools/error_source.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -42,25 +43,29 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. Release 1.2, the default,
-# is release 1.1 with spare cells added to the routed layout of every level.
-# Release 1.1 is release 1.0 with the error index ECO applied to the routed
-# bank. SIGNOFF_RELEASE = 1.0 or 1.1 runs that release's configurations on
-# its layouts. SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
-SIGNOFF_RELEASE ?= 1.2
+# reads the partitions' reports) and the own checks. Release 1.3, the default,
+# is release 1.2 with the error source ECO made from the bank's spare cells in
+# metal and vias only. Release 1.2 is release 1.1 with spare cells added to
+# the routed layout of every level. Release 1.1 is release 1.0 with the error
+# index ECO applied to the routed bank. SIGNOFF_RELEASE = 1.0, 1.1 or 1.2 runs
+# that release's configurations on its layouts. SIGNOFF_ARGS = --record writes
+# the figures to runs/signoff.csv.
+SIGNOFF_RELEASE ?= 1.3
 SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
 signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
 signoff_configs_1.1 := rfu_bank_error_index rfu_frontend rfu_top_error_index
 signoff_configs_1.2 := rfu_bank_spare_cells rfu_frontend_spare_cells rfu_top_spare_cells
+signoff_configs_1.3 := rfu_bank_error_source rfu_frontend_spare_cells rfu_top_error_source
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
   pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
-  $(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
-  $(if $(filter 1.2,$(SIGNOFF_RELEASE)),spare-start-check spare-layout)
+  $(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
+  $(if $(filter 1.2 1.3,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
+  $(if $(filter 1.3,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
@@ -77,9 +82,13 @@ signoff: signoff-inputs
 	  $(MAKE) --no-print-directory eco-start-check > $(SIGNOFF_LOGS)/start-after.log 2>&1 || status=1; \
 	  echo "release 1.0 start after the ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/start-after.log)"; \
 	fi; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.2 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" = 1.2 ] || [ "$(SIGNOFF_RELEASE)" = 1.3 ]; then \
 	  $(MAKE) --no-print-directory spare-start-check > $(SIGNOFF_LOGS)/spare-start-after.log 2>&1 || status=1; \
 	  echo "release 1.1 start after the spare cells: $$(tail -n 1 $(SIGNOFF_LOGS)/spare-start-after.log)"; \
+	fi; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.3 ]; then \
+	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
+	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
 	fi; \
 	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do echo "$$config: $$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; done; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
@@ -102,6 +111,16 @@ eco-start-check:
 spare-start-check:
 	sha256sum --strict -c eco/spare_cells/release-1.1.sha256
 	@echo "spare-start-check: PASS"
+
+# The error source ECO starts from release 1.2: its rebuilt final DEFs,
+# netlists and partition views must be the released files. The netlists and
+# views equal release 1.2's hand-off manifest, and the DEFs, which that
+# manifest does not hold, were recorded from the same build. The list was
+# written by sha256sum.
+.PHONY: source-start-check
+source-start-check:
+	sha256sum --strict -c eco/error_source/release-1.2.sha256
+	@echo "source-start-check: PASS"
 
 # Clock arrivals of the routed 1.0 bank by branch, depth and place, and hold
 # between early and late sinks, one corner a session (plan, Clock tree)
@@ -136,6 +155,19 @@ spare-images: spare-layout
 	    $(OPENROAD_VIEWER) -exit -no_splash -gui eco/spare_cells/spare_image.tcl > $(SPARE_HOME)/images/$$level.log 2>&1 || exit 1; \
 	  convert $(SPARE_HOME)/images/$$level.png -resize 800x800 doc/layout_$${level#rfu_}_spares.png || exit 1; \
 	done
+
+# Pictures of the release 1.3 bank: the used spares and the new nets, over
+# the die and around the register block
+.PHONY: error-source-image
+error-source-image: error-source-layout
+	for view in die block; do \
+	  case $$view in die) area="";; block) area="15 24 42 51";; esac; \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE=$(SOURCE_HOME)/layout_$$view.png AREA="$$area" \
+	    DEF=$(SOURCE_RESULTS)/6_final.def \
+	    $(OPENROAD_VIEWER) -exit -no_splash -gui eco/error_source/eco_image.tcl > $(SOURCE_HOME)/layout_$$view.log 2>&1 || exit 1; \
+	done
+	convert $(SOURCE_HOME)/layout_die.png -resize 640x640 -colors 64 doc/layout_bank_error_source.png
+	convert $(SOURCE_HOME)/layout_block.png -resize 640x640 -colors 64 doc/layout_bank_error_source_block.png
 
 # Layout pictures in doc/, from the routed layouts of every level
 .PHONY: images
@@ -187,3 +219,38 @@ eco-mutants: eco-src
 	signoff run signoff/rfu_top_$(ECO).toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_$(ECO).mutants
 
 include tools/eco_sim.mk
+
+# Error source, release 1.3: bit 29 (lookup) of the error index register. Its
+# patches in eco/error_source/ go on after those of the error index, in a copy
+# of its own, and the patched model then writes every test case of that copy
+# again. Only files whose content changed are replaced.
+ERROR_SOURCE_DIR := eco/error_source
+ERROR_SOURCE_BUILD := build/eco/error_source
+ERROR_SOURCE_SRC := $(ERROR_SOURCE_BUILD)/src
+ERROR_SOURCE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(ERROR_SOURCE_DIR)/*.patch))
+
+.PHONY: error-source-src
+error-source-src:
+	rm -rf $(ERROR_SOURCE_SRC).new && mkdir -p $(ERROR_SOURCE_SRC).new/tests $(ERROR_SOURCE_SRC)
+	cp -r rtl tb model $(ERROR_SOURCE_SRC).new/
+	cp -r tests/cases $(ERROR_SOURCE_SRC).new/tests/
+	for patch in $(ERROR_SOURCE_PATCHES); do patch -s -p1 -d $(ERROR_SOURCE_SRC).new < $$patch || exit 1; done
+	rm -f $(ERROR_SOURCE_SRC).new/tests/cases/*.hex
+	python3 -B $(ERROR_SOURCE_SRC).new/model/rfu_cases.py --out $(ERROR_SOURCE_SRC).new/tests/cases > /dev/null
+	rsync -rc --delete $(ERROR_SOURCE_SRC).new/ $(ERROR_SOURCE_SRC)/
+	rm -rf $(ERROR_SOURCE_SRC).new
+
+# Function checks of the copy: bench at both levels, and coverage and mutants
+# by the top's bench. The bank's configuration lists the bank-port runs as
+# extra benches, which its bench check leaves to coverage and mutants, so
+# error-source-bank runs them in the simulator as well.
+.PHONY: error-source-bench error-source-coverage error-source-mutants
+error-source-bench: error-source-bench-rfu_bank error-source-bench-rfu_top
+error-source-bench-%: error-source-src
+	signoff run signoff/$*_error_source.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*_error_source.bench
+error-source-coverage: error-source-src
+	signoff run signoff/rfu_top_error_source.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_error_source.coverage
+error-source-mutants: error-source-src
+	signoff run signoff/rfu_top_error_source.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_error_source.mutants
+
+include tools/error_source_sim.mk
