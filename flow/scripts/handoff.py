@@ -22,8 +22,11 @@ FLAT_SESSIONS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")
 # Release 1.1 is release 1.0 with the bank changed by ECO error_index. The top
 # keeps its 1.0 netlist, wiring and SPEF, and only its merged GDS is new.
 # Release 1.2 adds spare cells to every level, and hands off their lists.
+# Release 1.3 wires some of the bank's spares in metal only, and its lists say
+# which spares are used.
 ECO = "build/eco/error_index"
 SPARE = "build/eco/spare_cells"
+SOURCE = "build/eco/error_source"
 RELEASES = {
     "1.0": {
         "runs": {"rfu_bank": "rfu_bank", "rfu_frontend": "rfu_frontend", "rfu_top": "rfu_top"},
@@ -51,6 +54,17 @@ RELEASES = {
         "views": {"rfu_bank": f"{SPARE}/rfu_bank/views", "rfu_frontend": f"{SPARE}/rfu_frontend/views",
                   "rfu_top": f"{SPARE}/rfu_top/views"},
         "typical": {"rfu_bank": f"{SPARE}/rfu_bank/views/rfu_bank_typical.lib",
+                    "rfu_frontend": f"{SPARE}/rfu_frontend/views/rfu_frontend_typical.lib"},
+        "spares": True,
+    },
+    "1.3": {
+        "runs": {"rfu_bank": "rfu_bank_error_source", "rfu_frontend": "rfu_frontend_spare_cells",
+                 "rfu_top": "rfu_top_error_source"},
+        "variants": {"rfu_bank": "error_source", "rfu_frontend": "spare_cells", "rfu_top": "error_source"},
+        "gds": "build/rfu_top/pnr/results/asap7/rfu_top/error_source/6_final.gds",
+        "views": {"rfu_bank": f"{SOURCE}/rfu_bank/views", "rfu_frontend": f"{SPARE}/rfu_frontend/views",
+                  "rfu_top": f"{SOURCE}/rfu_top/views"},
+        "typical": {"rfu_bank": f"{SOURCE}/rfu_bank/views/rfu_bank_typical.lib",
                     "rfu_frontend": f"{SPARE}/rfu_frontend/views/rfu_frontend_typical.lib"},
         "spares": True,
     },
