@@ -44,6 +44,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail where a layer other than M2 and up or V1 and up differs")
     args = parser.parse_args()
     names = layer_names(args.layers)
 
@@ -74,6 +76,11 @@ def main():
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[1:]))
     print(f"compare-layers: {len(changed)} of {len(layers)} layers differ: {', '.join(changed) or 'none'}")
+    if args.metal_only:
+        base = [layer for layer in changed if not re.search(r"\((M[2-9]|V[1-8]) ", layer)]
+        if base:
+            sys.exit(f"compare-layers: FAIL (not a metal-only change: {', '.join(base)})")
+        print("compare-layers: PASS (metal and vias only)")
 
 
 if __name__ == "__main__":
