@@ -125,4 +125,5 @@ error-source-top-build:
 .PHONY: error-source-masks
 error-source-masks: error-source-layout
 	$(PYTHON_EXE) eco/$(SOURCE_NAME)/compare_layers.py $(call spare_results,rfu_bank)/6_final.gds \
-	  $(SOURCE_RESULTS)/6_final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(SOURCE_HOME)/masks.csv
+	  $(SOURCE_RESULTS)/6_final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(SOURCE_HOME)/masks.csv \
+	  --metal-only
