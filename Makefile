@@ -89,6 +89,8 @@ signoff: signoff-inputs
 	if [ "$(SIGNOFF_RELEASE)" = 1.3 ]; then \
 	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
 	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
+	  $(MAKE) --no-print-directory error-source-masks > $(SIGNOFF_LOGS)/masks.log 2>&1 || status=1; \
+	  echo "bank masks of 1.3 against 1.2: $$(tail -n 1 $(SIGNOFF_LOGS)/masks.log)"; \
 	fi; \
 	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do echo "$$config: $$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; done; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
