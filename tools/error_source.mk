@@ -127,3 +127,15 @@ error-source-masks: error-source-layout
 	$(PYTHON_EXE) eco/$(SOURCE_NAME)/compare_layers.py $(call spare_results,rfu_bank)/6_final.gds \
 	  $(SOURCE_RESULTS)/6_final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(SOURCE_HOME)/masks.csv \
 	  --metal-only
+
+# Slack of the changed endpoints, before (variant spare_cells) and after the
+# fix, from the flow's final parasitics with both corners loaded
+.PHONY: error-source-report
+error-source-report: error-source-layout
+	for variant in spare_cells $(SOURCE_NAME); do \
+	  $(call pnr_orfs,rfu_bank) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath eco/$(SOURCE_NAME)/changed_paths.tcl) \
+	    RUN_LOG_NAME_STEM=changed_paths > /dev/null 2>&1 || exit 1; \
+	  grep "ps\|unconstrained" $(call pnr_work,rfu_bank)/logs/asap7/rfu_bank/$$variant/changed_paths.log \
+	    | grep -v "^read" > $(SOURCE_HOME)/changed_paths.$$variant.txt; \
+	done
+	paste -d'|' $(SOURCE_HOME)/changed_paths.spare_cells.txt $(SOURCE_HOME)/changed_paths.$(SOURCE_NAME).txt
