@@ -31,6 +31,22 @@ rfu_bank_error_index,setup_slack_ns,0.032539
 rfu_bank_error_index,synth_cells,17517
 rfu_bank_error_index,timed_endpoints,15014
 rfu_bank_error_index,wire_length_um,101600
+rfu_bank_error_source,bench_descriptors_per_cycle,1
+rfu_bank_error_source,bench_latency_cycles,16
+rfu_bank_error_source,bench_latency_spread_cycles,0
+rfu_bank_error_source,bench_lookups_per_cycle,4
+rfu_bank_error_source,cell_area_um2,2850.29
+rfu_bank_error_source,core_area_um2,7646.04
+rfu_bank_error_source,die_area_um2,8037.6
+rfu_bank_error_source,excepted_endpoints,0
+rfu_bank_error_source,exceptions,2
+rfu_bank_error_source,hold_slack_ns,0.009794
+rfu_bank_error_source,period_ns,1
+rfu_bank_error_source,power_mw,50.9891
+rfu_bank_error_source,setup_slack_ns,0.032568
+rfu_bank_error_source,synth_cells,17356
+rfu_bank_error_source,timed_endpoints,15018
+rfu_bank_error_source,wire_length_um,102083
 rfu_bank_spare_cells,bench_descriptors_per_cycle,1
 rfu_bank_spare_cells,bench_latency_cycles,16
 rfu_bank_spare_cells,bench_latency_spread_cycles,0
@@ -111,6 +127,22 @@ rfu_top_error_index,setup_slack_ns,0.123814
 rfu_top_error_index,synth_cells,5410
 rfu_top_error_index,timed_endpoints,11168
 rfu_top_error_index,wire_length_um,112990
+rfu_top_error_source,bench_descriptors_per_cycle,1
+rfu_top_error_source,bench_latency_cycles,16
+rfu_top_error_source,bench_latency_spread_cycles,0
+rfu_top_error_source,bench_lookups_per_cycle,4
+rfu_top_error_source,cell_area_um2,1546.95
+rfu_top_error_source,core_area_um2,59772
+rfu_top_error_source,die_area_um2,60855
+rfu_top_error_source,excepted_endpoints,0
+rfu_top_error_source,exceptions,2
+rfu_top_error_source,hold_slack_ns,0.009314
+rfu_top_error_source,period_ns,1
+rfu_top_error_source,power_mw,239.349
+rfu_top_error_source,setup_slack_ns,0.123878
+rfu_top_error_source,synth_cells,5410
+rfu_top_error_source,timed_endpoints,11168
+rfu_top_error_source,wire_length_um,113111
 rfu_top_spare_cells,bench_descriptors_per_cycle,1
 rfu_top_spare_cells,bench_latency_cycles,16
 rfu_top_spare_cells,bench_latency_spread_cycles,0
