@@ -295,15 +295,18 @@ Top chains      Cells from                             Cells  Output
 ==============  =====================================  =====  ===========
 0, 1            the top's corridor                     1,169  inverted
 2 to 5          ``u_frontend`` chains 0 to 3           376    as shifted in
-6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,709  inverted
+6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,710  as shifted in
 7, 9, 11, 13    chain 1 of ``u_bank0`` to ``u_bank3``  1,697  inverted
 ==============  =====================================  =====  ===========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths are
-those of release 1.1, traced by the own scan check of run release-1.1. In
-release 1.0 chain 0 of each bank had 1,697 cells, and the ECO added the
-twelve flops of the error index register to it. The spare flops of release
-1.2 are in no chain (see Release 1.2). Within a level the scan cells are
+those of release 1.3, traced by the own scan check. In release 1.0 chain 0
+of each bank had 1,697 cells, the error index ECO of release 1.1 added its
+twelve flops (1,709, inverted), and release 1.3 added the spare flop that
+holds the lookup bit as cell 1,652, between ``u_regs.error_index[0]`` and
+``u_regs.error_index[9]`` (1,710, as shifted in). The patterns of top chains
+6, 8, 10 and 12 must therefore be generated again for release 1.3. The other
+spare flops are in no chain (see Release 1.2). Within a level the scan cells are
 ordered along a serpentine of horizontal bands and cut into chains of equal
 length, so the order of cells in a chain follows placement and must be read
 from the final netlist.
@@ -501,3 +504,79 @@ and nothing is open. The "Release 1.2" run record gives the verdicts, the
 hand-off and what was not run. Where that record and these notes differ, the
 record holds.
 
+
+Release 1.3
+-----------
+
+Release 1.3 adds the lookup bit (bit 29) to the bank's error index register
+(interface specification, Error index), made from the bank's spare cells with
+metal and vias only. For the chip this means:
+
+- The base layers of every level are those of release 1.2: the same cells in
+  the same places, fillers and decaps included. The bank's GDS differs from
+  1.2's on ten masks only, V1 to V5 and M2 to M6 (see below), and the top's
+  GDS differs from 1.2's only inside the four bank copies.
+- The block's pins, outline and LEF do not change, and the bank's LEF is that
+  of 1.2 byte for byte, so the floorplan, pin assignment and routing to the
+  block stay as they are. The front end and the top's own layout are those of
+  1.2.
+- The bank's final netlist, SPEF and slow, fast and typical Liberty are new
+  files, and so are the top's. Top scan chains 6, 8, 10 and 12 are one cell
+  longer and no longer inverted (see Scan).
+- Software that reads bit 29 sees 0 in releases 1.0 to 1.2.
+
+``make handoff`` writes the views of release 1.3 to ``build/handoff/1.3``,
+with the spare lists, in which each spare is marked ``free`` or ``used`` and
+a used one names the net that it drives. Releases 1.2, 1.1 and 1.0 are still
+written with ``OWN_RELEASE=1.2``, ``1.1`` or ``1.0``.
+
+Making a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix of the block, or one that the chip team makes on its copy, can
+follow release 1.3 step by step.
+
+1. Write the change as gates of the spare kinds (inverter, NAND2, NOR2,
+   AOI21, OAI21, XNOR2, buffer and the scan flop, whose only output is QN),
+   on nets that already carry what the RTL means in the right cycle. Release
+   1.3 needed no decode of its own: every signal but one existed in the error
+   index logic, and the operation code was one flop's QN, because only three
+   operations can return an error.
+2. Find free spares of each kind near the nets by name. With ``CSV`` the spare
+   list of the release::
+
+      grep ',free,' CSV | grep '_nand2_' | sort -t, -k4,4n
+
+   gives the free NAND2 cells with their centres; a database query for
+   ``spare_bank_c*_nand2_*`` whose output is on no net gives the same. Take
+   gates of one or two clusters next to the tapped nets. A flop that joins
+   the design takes its clock from the leaf of its neighbours, its ``SE``
+   from the nearest copy of ``scan_en`` and its ``SI`` and ``QN`` into the
+   chain link beside it.
+3. Clear the do-not-touch mark of the used spares and of their clusters' tie
+   nets, move each used input off the tie net, connect the outputs, and set
+   the mark again. Leave the names: an instance's name is part of the base
+   layers' netlist, and a renamed spare counts as a removed and an added
+   cell.
+4. Destroy the wires of every net whose pins changed and route them and the
+   new nets by incremental global routing and detailed routing, with no
+   placement and no filler step. Check that the LEF is unchanged and that the
+   GDS differs only on routing layers and vias.
+5. Judge the result with the frozen check (base layers, placement and pins
+   kept, no cell added, moved, resized or removed), the sign-off checks and
+   the own spare-cell check, whose rule for a used spare is that its output
+   drives a net and no input is left on a tie net.
+
+The rule leaves no way to tie an input of a used spare to a constant from
+its cluster's tie cell, so a fix that needs a constant must change that rule
+first. The check also does not look for a second driver on a used spare's
+output; sign-off's netlist check does.
+
+In release 1.3 seven spares serve: ``spare_bank_c14_nand2_0``,
+``spare_bank_c14_nand2_1`` and ``spare_bank_c14_oai21_0`` make the new flop's
+next state beside the register block, and ``spare_bank_c08_sdff_0`` holds the
+bit, with ``spare_bank_c08_inv_0``, ``spare_bank_c08_aoi21_0`` and
+``spare_bank_c08_inv_1`` joining it to the register read. Eleven existing
+nets got new pins and seven nets are new, 18 rerouted in all, with no other
+wire moved. The masks that changed are V1, M2, V2, M3, V3, M4, V4, M5, V5
+and M6; a fix that touches only low-level nets may need fewer.
