@@ -580,3 +580,10 @@ bit, with ``spare_bank_c08_inv_0``, ``spare_bank_c08_aoi21_0`` and
 nets got new pins and seven nets are new, 18 rerouted in all, with no other
 wire moved. The masks that changed are V1, M2, V2, M3, V3, M4, V4, M5, V5
 and M6; a fix that touches only low-level nets may need fewer.
+
+Release 1.3 is commit 70e6e65. Run release-1.3, ``make signoff`` with the
+release bars from a clean checkout, gave SIGNOFF PASS for the bank, the front
+end and the top of release 1.3, every own check passed on the 1.3 layouts,
+and nothing is open. The "Release 1.3" run record gives the verdicts, the
+hand-off and what was not run. Where that record and these notes differ, the
+record holds.

@@ -49,3 +49,6 @@ release-1.2,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,71
 release-1.2,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"make signoff --release from a clean checkout of 919d1d5: rfu_top_spare_cells SIGNOFF PASS; 234 added, 38 rerouted; own checks PASS on the 1.2 layouts; release 1.0 and 1.1 hashes equal before and after"
 error-source-1,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"bit 29 of register 11 from 7 spares of the 1.2 bank, metal and vias only: 0 added, moved, removed or resized, 18 rerouted, masks V1 to V5 and M2 to M6; signoff --record: SIGNOFF PASS"
 error-source-1,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"the 1.2 top with the 1.3 bank's views and GDS, nothing rerouted; signoff --record: SIGNOFF PASS; own checks of release 1.3 PASS"
+release-1.3,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"make signoff --release from a clean checkout of 70e6e65: rfu_bank_error_source SIGNOFF PASS; frozen 0 added, moved, removed or resized, 18 rerouted; masks V1 to V5 and M2 to M6 only"
+release-1.3,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,7130,"make signoff --release from a clean checkout of 70e6e65: rfu_frontend_spare_cells (the 1.2 front end) SIGNOFF PASS"
+release-1.3,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"make signoff --release from a clean checkout of 70e6e65: rfu_top_error_source SIGNOFF PASS, nothing rerouted; own checks PASS on the 1.3 layouts; 1.0, 1.1 and 1.2 hashes equal before and after"
