@@ -116,9 +116,23 @@ Releases 1.2, 1.1 and 1.0 by name
 
 The bank-port bench changed in this release (resets at L = 4 and the check
 that request f - 4 is dropped), and the 1.1 and 1.2 bank configurations run
-it, so they were run again by name in the work tree on their rebuilt
-layouts. The other configurations' inputs did not change in this release;
-they were run by name as well (see the end of this record).
+it. Every 1.0, 1.1 and 1.2 configuration was therefore run again by name with
+``signoff run signoff/NAME.toml`` in the work tree at commit 3afe50d, on the
+rebuilt layouts that equal their release hashes:
+
+::
+
+   rfu_bank_spare_cells: SIGNOFF PASS rfu_bank_spare_cells: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   rfu_top_spare_cells: SIGNOFF PASS rfu_top_spare_cells: 31 passed; not applicable: antenna, rebuilt, faults
+   rfu_bank_error_index: SIGNOFF PASS rfu_bank_error_index: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   rfu_top_error_index: SIGNOFF PASS rfu_top_error_index: 31 passed; not applicable: antenna, rebuilt, faults
+   rfu_bank: SIGNOFF PASS rfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rfu_frontend: SIGNOFF PASS rfu_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rfu_top: SIGNOFF PASS rfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``rfu_frontend_spare_cells`` is a configuration of release 1.3 too and passed
+in the release run. In the work tree the lock check applies, so each run
+counts one check more than in a clean clone.
 
 Hand-off
 --------
