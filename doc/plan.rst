@@ -1144,3 +1144,198 @@ worst hold        +9.8 ps in 1.2                               +9 ps at
 ================  ===========================================  ==========
 
 At the top, nothing is rerouted and the bank's pins are those of 1.2.
+
+Release 1.4: the 1.1 GHz grade
+------------------------------
+
+The chip's faster bin runs its ingress pipelines at 1.1 GHz and needs a part
+of this unit that takes 1.1 G descriptors a second. Release 1.4 is that part:
+the function of release 1.3 laid out again at every level for a 909 ps clock,
+closed at SS, 0.63 V, 100 C like the 1.0 GHz part. It drops in where the
+1.0 GHz part sits, with the same outlines, pin places, port sides and
+keep-out, one descriptor and four lookups a cycle, and 16 cycles of latency
+on every bank. The 1.0 GHz part stays release 1.3.
+
+The grade is a setting of the same flow, not a copy of it. ``make
+GRADE=1100mhz`` builds every level from the grade's design descriptions
+(``designs/*_1100mhz.json``), constraints (``constraints/*_1100mhz.*.sdc``)
+and layout settings (``flow/LEVEL/config_1100mhz.mk``, which reads the
+level's ``config.mk`` and then changes what the grade needs) into
+``build/grade_1100mhz``, so both parts build from one checkout.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ==========================================================
+Item                    In the 1.1 GHz grade
+======================  ==========================================================
+Clock                   909 ps in ``func``; ``shift`` stays at 10 ns, so the
+                        shift constraints are those of the 1.0 GHz part.
+                        Uncertainty stays 30 ps (setup) and 8 ps (hold).
+Port delays             400 ps at the descriptor and 500 ps at the result, as
+                        before, since both lie outside the unit. The top's
+                        share of those paths shrinks by 91 ps.
+Outlines, pins,         kept: the floorplan and pin scripts are those of the
+keep-out                1.0 GHz part. Sign-off's frozen check holds each
+                        level's ports, pins, pin order and outline to release
+                        1.3's final DEF, and the LEF comparison holds each
+                        partition's LEF to 1.3's.
+Macro places            kept. No path through a macro is near the limit in the
+                        first run (the worst, into the bucket memories, has
+                        +60 ps or more at sign-off).
+Power grid              kept (same scripts, same straps and pins).
+Clock tree              same structure and settings at every level.
+Scan                    same chains and ports. Chain lengths come from the
+                        grade's netlists, where bit 29 of the error index is a
+                        synthesized register: the bank's chains hold 1,703 and
+                        1,704 flops.
+Spare cells             placed by the 1.2 rule after routing, every spare free.
+Sources                 the 1.3 copy (released RTL with the 1.1 and 1.3
+                        patches). No RTL patch of the grade: no report shows a
+                        path that the layout cannot close.
+======================  ==========================================================
+
+Port budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is still registered on its own side, so each boundary
+path splits 879 ps (909 ps less 30 ps of uncertainty). The partitions give the
+top 550 ps of each boundary path, and keep 329 ps, where the 1.3 layouts used
+199 to 226 ps. The descriptor has 479 ps after its 400 ps outside the chip's
+pins: the top's port buffer strip gets 120 ps, where the 1.3 strip used
+99 ps, and the front end 359 ps, where its 1.3 layout used 302 ps. The
+figures used below are from the sign-off runs of release 1.3, and the flat
+slack predicted at 909 ps is the flat slack of 1.3 less 91 ps, because the
+1.3 layouts are otherwise the grade's starting point:
+
+=====================  ===========  ===========  =====================  =========
+Path                   Top's share  Partition's  Used in 1.3 (top,      Flat slack
+                                    share        partition)             predicted
+=====================  ===========  ===========  =====================  =========
+``desc_*`` to F0       120 ps       359 ps       99, 302 ps             +78 ps
+R1 to ``result_*``     379 ps       (none)       287 ps                 +92 ps
+F4 to X1               550 ps       329 ps       448, 199 ps            +232 ps
+B6 to Y1               550 ps       329 ps       355, 221 ps            +303 ps
+``rst_n`` to far bank  550 ps       329 ps       at most 280, 210 ps    +389 ps
+X1 to X2 (200 um)      879 ps       (none)       540 ps                 +339 ps
+X2 to B0               550 ps       329 ps       at most 264, 226 ps    +389 ps
+=====================  ===========  ===========  =====================  =========
+
+The top's shares count from the partitions' mean clock arrival, so they hold
+the clock offsets between the levels as well as the wires (for F4 to X1, the
+front end's tree inside its timing arcs). At the top the tightest port path is
+not a boundary path but a bank's last chain flop to ``scan_out`` in ``func``
+(+123.9 ps in 1.3, so about +33 ps predicted), which keeps the 400 and 500 ps
+budgets of the chip's pins. In shift every partition port keeps 2,500 ps, as
+before.
+
+Worst paths of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run (grade-1) took each level through the unchanged flow at 909 ps,
+with scan flops, clock gates, OCV and uncertainty in, and signed off the
+partitions. Its worst paths fall into five causes:
+
+=====  ==========================================  ========================  ==========================
+Cause  Paths                                       First run                 Fix
+=====  ==========================================  ========================  ==========================
+A      ``scan_en`` into every scan enable, clock   +9 to +18 ps, all but     none needed: sign-off holds
+       gate and SRAM wrapper, timed in the flow    one of the bank's 400     ``scan_en`` at 0 in
+       against the 550 ps functional budget        worst endpoints (flow)    ``func`` and times it at
+                                                                             10 ns in ``shift``
+B      bank B1 to B2: decode and encode of the     +5.5 ps (flow),           sizing and VT: repair
+       injection mask in one stage (15 levels of   +10.2 ps (sign-off)       with a setup margin
+       XOR), one endpoint below +60 ps
+C      front end ``desc_*`` to F0 at the 1.0 GHz   -23 ps estimated before   the budgets above
+       budgets                                     the new budgets; +50 ps
+                                                   (flow) after
+D      top: the global-route step's design repair  GRT-0232, 12,917 buffers  skip that repair, keep the
+       buffered against crosstalk on the nets      in 10,578 nets, 41% of    timing repair before
+       into and over the partitions                the die over capacity     detailed routing
+E      front-end hold of ``desc_valid`` to F0 at   +4.9 ps (sign-off)        a larger hold margin in
+       FF                                                                    the front end's repair
+=====  ==========================================  ========================  ==========================
+
+Floorplan and placement come first in the plan's order, and nothing in this
+list asks for a move: the macros, pins and register groups stay. The SRAM
+paths (bucket memory addresses and write masks, the member table) keep +60 ps
+and more. SLVT was used by 4.2% of the bank's cells and 4.0% of the front
+end's after the clock tree in the first run, because the flow's repair stops
+at zero slack; a
+setup margin in the repair lets it use more SLVT and larger cells where cause
+B needs them, well inside the specification's 32%. No useful skew is used.
+
+Cause D needs a word more. The design repair in the global-route step
+buffers nets into and over the partitions whose edges, in its view, could be
+thrown far by switching neighbours. With the grade's partition views and
+clock it found 3,403 long wires and 2,355 such nets, where the 1.0 GHz top
+found 43 and 2,232, and its 12,917 buffers left 41% of the die over capacity.
+No limit asks for that repair: a top routed without it had no slew,
+capacitance or fanout violation (flow parasitics). The grade's top therefore
+sets ``SKIP_INCREMENTAL_REPAIR`` and runs the timing repair of that step
+(setup and hold on the global routes) in a hook before detailed routing.
+
+Hold
+~~~~
+
+Every SRAM input keeps its 50 ps of hold (55 ps derated), and the flow's
+report of each stage counts the SRAM data inputs under 0, 25 and 50 ps. In the
+first run the bank's final layout had 14 SRAM inputs under 50 ps and none under
+0, with 755 hold buffers (the 1.0 GHz bank's final layout has 699). More SLVT
+makes the early
+paths faster, so the hold repair at FF adds buffers, and the margin of 10 ps in
+the flow stays. The descriptor's hold stays shared between the strip and the
+front end as before (the front end's -20 ps minimum input delay). The front
+end's hold margin in the flow rises from 10 to 20 ps, because its repair
+overshot the 10 ps margin by 5 ps at ``desc_valid`` (cause E), and flat
+timing across the hierarchy reads hold inside a block 4 to 6 ps worse than
+the block alone.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Estimated before any power run of the grade, from the 1.3 figures: dynamic
+power scales with the clock, SRAM power is the specification's 1.1 GHz
+figure, and the added SLVT cells add leakage of about 1 mW a level at most
+(leakage at SS is several times that at TT, which is sign-off's power
+corner).
+
+==========  ==============  ==================  ===============  ================
+Level       Power, 1.3      Power, 1.1 GHz      IR drop, 1.3     IR drop, 1.1 GHz
+                            (estimate)                           (estimate)
+==========  ==============  ==================  ===============  ================
+Bank        51.0 mW         56 mW               0.54%            0.60%
+Front end   29.7 mW         33 mW               0.54%            0.60%
+Top         239.3 mW        265 mW              1.56% VDD,       1.73% VDD,
+                                                0.79% VSS        0.88% VSS
+==========  ==============  ==================  ===============  ================
+
+The sum at the worst rail is about 2.33% (VDD), inside 3%, and the top's share
+stays inside its 2.0%. The grid is not changed.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Written before the fixes and before the top's first sign-off run:
+
+=========================  ===================================  ===========================
+Figure                     Release 1.3                          Goal of release 1.4
+=========================  ===================================  ===========================
+worst setup at SS (func)   bank +32.6, front end +68.3,         bank +15, front end +30,
+                           top +123.9 ps (at 1,000 ps)          top +20 ps at least
+worst hold at FF           +9.8, +9.7, +9.3 ps                  +8 ps at least at every
+                                                                level
+flat timing                +32.6 ps setup, +9.3 ps hold (FF)    +10 ps setup, +5 ps hold
+SLVT share                 2.0%, 4.2%, 3.4%                     15% at most at every level
+utilization at floorplan   54.5%, 52.9% (1.0)                   54.2%, 53.0% (the grade's
+                                                                netlists in the kept cores)
+placed cells               bank 20,036, front end 9,526,        within 10% of 1.3
+                           top 11,223 (1.2, with spares)
+power                      51.0, 29.7, 239.3 mW                 60, 36, 280 mW at most
+IR drop                    0.54%, 0.54%, 1.56% (sum 2.10%)      1.0%, 1.0%, 2.0%; sum 3%
+spare distance             14.96, 15.01, 24.62 um               20, 20, 30 um at most
+=========================  ===================================  ===========================
+
+A level still short after three well-founded attempts, each at its cause,
+stays in ``signoff/pending`` with its best figure, and the rest of the release
+goes on.
