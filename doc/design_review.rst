@@ -498,3 +498,105 @@ the RTL's ``u_regs.error_lookup``, which no earlier release needed.
      - The bank's run reads register 11 as its transaction and requires a
        known, zero ``rsp_data`` with the response.
      - Own check x-after-reset on every release
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan for release 1.4 (plan, Release 1.4: the 1.1 GHz grade) was reviewed
+after its first run and before the flow changes, by recomputing its budgets
+and working the named cases through the first run's layouts: the grade's flow
+parasitics at every level, the partitions' sign-off timing, power and IR, and
+a flat timing of the three final netlists with the grade's constraints.
+Cases worked and found sound: the descriptor from the chip's pin through the
+strip (93.7 ps of its 120 ps) into F0 (+48.6 ps at sign-off in the front end,
++92.5 ps flat) and its hold (+44.3 ps flat); the result path (+143.2 ps at
+the top); X1 to X2 (+374 ps); the far bank's requests (+474 ps flat) and
+responses (+432 ps); the SRAM read with error correction into B2 (+232 ps)
+and the B3 update (+64 to +80 ps); hold at FF (+10.0 ps in the bank, no
+endpoint both under +60 ps of setup and +25 ps of hold); IR drop (0.61% in
+each partition, the top scaled to 1.71%, 2.31% in sum); the SLVT share (4.1%,
+2.3% and 1.2%); shift at 100 MHz at every level; and every sum of the budget
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan's cause A says sign-off times ``scan_en`` at 10 ns in
+       ``shift``, but the shift constraints hold it at 1, as ``func`` holds
+       it at 0. No sign-off run of the first run has an endpoint that starts
+       at ``scan_en``, so its paths into the scan enables, the 45 clock gates
+       and the SRAM enables are checked by no mode.
+     - medium
+     - The grade's shift constraints leave ``scan_en`` free, so ``shift``
+       times it at 10 ns with 2,500 ps outside a partition and 2,000 ps at
+       the chip. The 1.0 GHz part's released constraints stay as they are.
+     - Sign-off timing of every 1.4 level in ``shift``
+   * - G-2
+     - The setup margin of cause B works mostly on ``scan_en``: 65 of the
+       bank's 66 flow endpoints under +20 ps start there, the worst already
+       in SLVT and behind the SRAMs' early clock. A run with the margin alone
+       (grade-2) left the bank at -3.0 ps in the flow.
+     - medium
+     - The partitions' flow constraints take ``scan_en`` to arrive with the
+       clock, which no timing exception needs, since ``shift`` now times it.
+       The margin stays for cause B.
+     - Runs grade-2 and grade-3; sign-off of rfu_bank_1100mhz
+   * - G-3
+     - The scan ports run from a partition's chain end to a chip pin through
+       the top's buffers only, but got the boundary budget (550 ps outside).
+       That leaves the top 50 ps out and 150 ps in, where its buffers take
+       84 to 101 and 194 to 209 ps, so a front end that meets its own goal
+       gives about -29 ps at ``scan_out[2]``.
+     - medium
+     - The partitions give the top 620 ps of a scan input and 610 ps of a
+       scan output, counted from the chip's 400 and 500 ps, and the budget
+       table lists both.
+     - Sign-off of every 1.4 level; own check flat-timing
+   * - G-4
+     - Skipping the global-route repair at the top (cause D) removes about
+       2,650 buffers, so the top has 8,086 placed cells, 28% under the goal
+       of 1.3 within 10%, and 13 spare clusters in place of 18 (largest
+       distance 28.08 um against 30).
+     - minor
+     - The top's goal is restated without those buffers (about 8,100), and
+       its spare clusters follow the 1.2 rule of 2% of placed cells.
+     - Own checks spare-cells and floorplan-targets on 1.4
+   * - G-5
+     - Cause E's text says the front end's hold repair overshot its margin.
+       It fell short: +12.2 ps on the global routes, +5.2 ps once routed.
+       Flat timing reads the same hold inside a block as the block alone.
+     - minor
+     - Text corrected. The 20 ps margin covers the estimate's error.
+     - Sign-off hold of rfu_frontend_1100mhz at FF
+   * - G-6
+     - "The top's share shrinks by 91 ps" holds for the result path only. Of
+       the descriptor's budget the strip loses 80 ps and the front end 11.
+     - minor
+     - Text corrected.
+     - None needed
+   * - G-7
+     - The tick prescaler counts cycles, so the same software gives drain
+       intervals 9.1% shorter in time on the grade (93.1 us in place of
+       102.4 us at ``p`` = 10 and 100 ticks), and the interface gave the
+       clock as 1.0 GHz only.
+     - minor
+     - The interface specification gives both clocks and says how software
+       scales the drain interval, and the integration notes repeat it.
+     - None; the bench's drain interval cases count ticks, which the grade
+       does not change
+
+Three weaknesses were named without a failing case. The flow's Vt plan caps
+SLVT at 30% only after placement and the clock tree, so later repairs are
+bounded by the own floorplan check at 32% alone. Repairs give some registers
+LVT or SLVT, although the Vt plan's text says that they stay RVT (80 LVT and 9
+SLVT scan flops in the grade's bank, 62 and 8 in 1.3). Flat timing takes the
+mean arrival over all the chip's registers as the reference, about 21 ps
+later than the top's own at SS, so flat reads outputs more kindly and input
+hold more harshly than the top alone.

@@ -49,7 +49,8 @@ Top level (``rfu_top``)
 ====================  =========  =====  ==========================================
 Port                  Direction  Bits   Meaning
 ====================  =========  =====  ==========================================
-``clk``               in         1      core clock, 1.0 GHz
+``clk``               in         1      core clock, 1.0 GHz (1.1 GHz in the
+                                          faster grade)
 ``rst_n``             in         1      synchronous reset, active low
 ``desc_valid``        in         1      a descriptor is present this cycle
 ``desc_data``         in         384    descriptor (layout below)
@@ -325,6 +326,13 @@ since reset that stops at 2. While the control register's run bit is 0 all
 three hold. While it is 1 the prescaler counts every cycle and the tick
 advances in each cycle in which the prescaler's low ``p`` bits are all ones
 (``p`` is the prescale field; with ``p`` = 0 the tick advances every cycle).
+
+The tick and the drain intervals therefore count clock cycles, not time. On
+the 1.1 GHz grade the same ``p`` and drain interval give an idle time 9.1%
+shorter than on the 1.0 GHz part (with ``p`` = 10 and a drain interval of 100
+ticks, 93.1 us in place of 102.4 us), so software that wants the same time
+scales the drain interval by 1.1, or, where that would pass 127 ticks, takes
+``p + 1`` and 0.55 times the interval.
 
 An epoch boundary is a cycle in which the tick advances from a value whose
 low 7 bits are all ones (127 to 128, or 255 to 0). At the end of that cycle

@@ -1174,7 +1174,13 @@ Clock                   909 ps in ``func``; ``shift`` stays at 10 ns, so the
                         Uncertainty stays 30 ps (setup) and 8 ps (hold).
 Port delays             400 ps at the descriptor and 500 ps at the result, as
                         before, since both lie outside the unit. The top's
-                        share of those paths shrinks by 91 ps.
+                        share of the result path shrinks by 91 ps. Of the
+                        descriptor's, the port buffer strip loses 80 ps
+                        (200 to 120) and the front end 11 (370 to 359).
+Scan enable             timed in ``shift`` with ``scan_en`` free, so that its
+                        paths into every scan enable, clock gate and SRAM
+                        wrapper are signed off at 10 ns. The 1.0 GHz
+                        constraints hold it in both modes.
 Outlines, pins,         kept: the floorplan and pin scripts are those of the
 keep-out                1.0 GHz part. Sign-off's frozen check holds each
                         level's ports, pins, pin order and outline to release
@@ -1219,15 +1225,22 @@ B6 to Y1               550 ps       329 ps       355, 221 ps            +303 ps
 ``rst_n`` to far bank  550 ps       329 ps       at most 280, 210 ps    +389 ps
 X1 to X2 (200 um)      879 ps       (none)       540 ps                 +339 ps
 X2 to B0               550 ps       329 ps       at most 264, 226 ps    +389 ps
+``scan_in`` to a       220 ps       259 ps       194 to 209 (grade-1),  +50 ps
+partition                                        210 to 220 ps
+a partition to         110 ps       269 ps       84 to 101 (grade-1),   +70 ps
+``scan_out``                                     198 to 208 ps
 =====================  ===========  ===========  =====================  =========
 
 The top's shares count from the partitions' mean clock arrival, so they hold
 the clock offsets between the levels as well as the wires (for F4 to X1, the
-front end's tree inside its timing arcs). At the top the tightest port path is
-not a boundary path but a bank's last chain flop to ``scan_out`` in ``func``
-(+123.9 ps in 1.3, so about +33 ps predicted), which keeps the 400 and 500 ps
-budgets of the chip's pins. In shift every partition port keeps 2,500 ps, as
-before.
+front end's tree inside its timing arcs). The scan ports are no boundary
+paths between registers: each runs from a partition's chain end to a chip
+pin, or back, through the top's buffers alone, and keeps the chip's 400 and
+500 ps budgets in ``func``. Their partition budgets are therefore counted
+from the chip's pins. The partitions give the top 620 ps of a scan input
+(400 outside and 220 for its buffers, which took 194 to 209 ps in the first
+run) and 610 ps of a scan output (500 outside and 110 for buffers that took
+84 to 101 ps). In shift every partition port keeps 2,500 ps, as before.
 
 Worst paths of the first run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1239,10 +1252,10 @@ partitions. Its worst paths fall into five causes:
 =====  ==========================================  ========================  ==========================
 Cause  Paths                                       First run                 Fix
 =====  ==========================================  ========================  ==========================
-A      ``scan_en`` into every scan enable, clock   +9 to +18 ps, all but     none needed: sign-off holds
-       gate and SRAM wrapper, timed in the flow    one of the bank's 400     ``scan_en`` at 0 in
-       against the 550 ps functional budget        worst endpoints (flow)    ``func`` and times it at
-                                                                             10 ns in ``shift``
+A      ``scan_en`` into every scan enable, clock   +9 to +18 ps, all but     the partitions' flow takes
+       gate and SRAM wrapper, timed in the flow    one of the bank's 400     ``scan_en`` to arrive with
+       against the 550 ps functional budget        worst endpoints (flow)    the clock; the grade's
+                                                                             ``shift`` times it at 10 ns
 B      bank B1 to B2: decode and encode of the     +5.5 ps (flow),           sizing and VT: repair
        injection mask in one stage (15 levels of   +10.2 ps (sign-off)       with a setup margin
        XOR), one endpoint below +60 ps
@@ -1254,7 +1267,24 @@ D      top: the global-route step's design repair  GRT-0232, 12,917 buffers  ski
        into and over the partitions                the die over capacity     detailed routing
 E      front-end hold of ``desc_valid`` to F0 at   +4.9 ps (sign-off)        a larger hold margin in
        FF                                                                    the front end's repair
+F      the top's pin placer moved the result pins  282 pins moved (frozen    each top port placed as in
+       for the new placement                       check)                    1.3's final DEF
+G      scan ports at the boundary budget, with     +64 ps at the top, but    budgets counted from the
+       the chip's budget behind the top's buffers  -29 ps once the front     chip's pins (table above)
+                                                   end meets its own goal
 =====  ==========================================  ========================  ==========================
+
+Causes A and B are one cause in practice. The flow's repair works on the
+worst endpoints first, and ``scan_en`` against the functional budget gave it
+hundreds of endpoints that it could not mend (the SRAM clocks arrive about
+150 ps before the registers' mean, and those paths were already SLVT) and
+that sign-off does not time in ``func``. A second run with only the setup
+margin of cause B (grade-2) left the bank at -3.0 ps in the flow, on
+``scan_en`` to the member table's write enable. With ``scan_en`` taken to
+arrive with the clock in the partitions' flow constraints, the repair reached
+the real paths, and the bank's flow slack rose to more than +50 ps. No timing
+exception is needed for that, and the grade's ``shift`` mode then times
+``scan_en`` at the shift clock, where it belongs.
 
 Floorplan and placement come first in the plan's order, and nothing in this
 list asks for a move: the macros, pins and register groups stay. The SRAM
@@ -1275,6 +1305,13 @@ capacitance or fanout violation (flow parasitics). The grade's top therefore
 sets ``SKIP_INCREMENTAL_REPAIR`` and runs the timing repair of that step
 (setup and hold on the global routes) in a hook before detailed routing.
 
+Cause F is the drop-in itself. The pin scripts only give each group of top
+ports its edge and span, and the pin placer chooses the places from the
+placement, so a new placement moved the result pins. The grade's top
+therefore places every port at the layer, place and size that it has in
+release 1.3's final DEF, after the same region settings, and sign-off's
+frozen check holds the ports, pins and pin order to that DEF.
+
 Hold
 ~~~~
 
@@ -1286,10 +1323,12 @@ makes the early
 paths faster, so the hold repair at FF adds buffers, and the margin of 10 ps in
 the flow stays. The descriptor's hold stays shared between the strip and the
 front end as before (the front end's -20 ps minimum input delay). The front
-end's hold margin in the flow rises from 10 to 20 ps, because its repair
-overshot the 10 ps margin by 5 ps at ``desc_valid`` (cause E), and flat
-timing across the hierarchy reads hold inside a block 4 to 6 ps worse than
-the block alone.
+end's hold margin in the flow rises from 10 to 20 ps (cause E): its repair
+ended at +12.2 ps on the global routes, and ``desc_valid`` read +5.2 ps once
+routed, about 7 ps less than the estimate. The larger margin covers such an
+error at the cost of hold buffers on the front end's endpoints under 20 ps.
+Flat timing reads the same hold inside the blocks as each block alone, and
+more on the descriptor, where the strip adds delay.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1329,8 +1368,15 @@ flat timing                +32.6 ps setup, +9.3 ps hold (FF)    +10 ps setup, +5
 SLVT share                 2.0%, 4.2%, 3.4%                     15% at most at every level
 utilization at floorplan   54.5%, 52.9% (1.0)                   54.2%, 53.0% (the grade's
                                                                 netlists in the kept cores)
-placed cells               bank 20,036, front end 9,526,        within 10% of 1.3
-                           top 11,223 (1.2, with spares)
+placed cells               bank 20,036, front end 9,526,        bank and front end within
+                           top 11,223 (1.2, with spares)        10% of 1.3; top about
+                                                                8,100 (the 1.3 top's
+                                                                2,650 buffers of the
+                                                                global-route repair are
+                                                                left out, cause D)
+spare clusters             33, 16, 18                           by the 1.2 rule (2% of
+                                                                placed cells): about 31,
+                                                                15, 13 to 14
 power                      51.0, 29.7, 239.3 mW                 60, 36, 280 mW at most
 IR drop                    0.54%, 0.54%, 1.56% (sum 2.10%)      1.0%, 1.0%, 2.0%; sum 3%
 spare distance             14.96, 15.01, 24.62 um               20, 20, 30 um at most
