@@ -433,8 +433,9 @@ the RTL's ``u_regs.error_lookup``, which no earlier release needed.
      - None for release 1.3, whose ten used inputs are all on functional
        nets. The rule stays as the check's plan states it, and the plan and
        the integration notes say that a fix that needs a constant changes the
-       rule first.
-     - Own check spare-cells-bad, case (f)
+       rule first. Release 1.4 changed it: an input that the release's list
+       of used spares names as a constant may stay on the tie net.
+     - Own check spare-cells-bad, cases (f), (i) and (j)
    * - M-3
      - The plan expected changes on about M2 to M5 and their vias. Three of
        the rerouted nets already run on M6, and every moved pin changes a V1

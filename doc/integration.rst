@@ -564,13 +564,16 @@ follow release 1.3 step by step.
    GDS differs only on routing layers and vias.
 5. Judge the result with the frozen check (base layers, placement and pins
    kept, no cell added, moved, resized or removed), the sign-off checks and
-   the own spare-cell check, whose rule for a used spare is that its output
-   drives a net and no input is left on a tie net.
+   the own spare-cell check with the release's list of used spares
+   (``eco/error_source/used_spares.csv`` for 1.3). Its rule for a used spare
+   is that its output drives a net and no input is left on a tie net, unless
+   the list names that input as a constant.
 
-The rule leaves no way to tie an input of a used spare to a constant from
-its cluster's tie cell, so a fix that needs a constant must change that rule
-first. The check also does not look for a second driver on a used spare's
-output; sign-off's netlist check does.
+A constant comes from the cluster's tie cell, which gives 0 only (a NOR2
+with one input listed as a constant is an inverter). A 1 takes one more
+spare, such as an inverter on a listed constant input. The check does not
+look for a second driver on a used spare's output; sign-off's netlist check
+does.
 
 In release 1.3 seven spares serve: ``spare_bank_c14_nand2_0``,
 ``spare_bank_c14_nand2_1`` and ``spare_bank_c14_oai21_0`` make the new flop's

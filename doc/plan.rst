@@ -1114,7 +1114,11 @@ and the check fails unless each level uses as many spares as its release
 plans (7 in the bank of release 1.3, none elsewhere). The rule leaves no way
 to take a constant from the tie net for a used spare, which release 1.2
 offered: release 1.3 needs none, and a later fix that does must change the
-rule first.
+rule first. Release 1.4 changes it: each release lists its used spares
+(``eco/error_source/used_spares.csv`` for 1.3), and an input of a used spare
+may stay on its cluster's tie net, as a constant 0, only where that list
+names it.
+
 The scan shift check sees the new flop as a chain member. The bank's
 configuration keeps ports, pins, pin order, outline, placement and base
 layers against the 1.2 final layout, and the clock tree but for the new

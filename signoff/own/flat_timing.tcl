@@ -22,7 +22,24 @@ if {[info exists ::env(FLAT_REPORT_DIR)] && $::env(FLAT_REPORT_DIR) ne ""} {
   file delete $report
 }
 
-set sdc constraints/rfu_top.$mode.sdc
+# Constraints of the mode: the grade's own functional SDC, or the 1.0 GHz part's
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+} else {
+  set sdc constraints/rfu_top.$mode.sdc
+}
+puts "flat-timing $mode $corner: constraints $sdc"
+
+# Limits of the clock measures
+proc limit_from_env {name default} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { return $default }
+  set value $::env($name)
+  if {![string is double -strict $value] || $value <= 0} { fail "$name is not a positive number ($value)" }
+  return $value
+}
+set slew_limit [limit_from_env FLAT_CLOCK_SLEW_PS 60]
+set skew_percent [limit_from_env FLAT_PORT_SKEW_PCT 5]
+
 foreach file [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_FRONTEND_NETLIST) \
                 $::env(FLAT_FRONTEND_SPEF) $::env(FLAT_BANK_NETLIST) $::env(FLAT_BANK_SPEF)] {
   if {![file isfile $file]} { fail "missing $file" }
@@ -104,6 +121,193 @@ if {[llength $missing] > 0} {
   fail "[llength $missing] loaded drivers without parasitics, such as [lrange $missing 0 2]"
 }
 
+# Levels: a pin belongs to the partition instance that holds it, else to the top
+set levels {top u_frontend u_bank0 u_bank1 u_bank2 u_bank3}
+proc level_of {pin} {
+  set first [lindex [split [get_full_name $pin] /] 0]
+  if {$first in $::levels} { return $first }
+  return top
+}
+set measures {}
+proc measure {line} {
+  lappend ::measures $line
+  puts "flat-timing $::mode $::corner: $line"
+}
+
+# Clock tree, walked from the clk port across the levels. Buffers, inverters
+# and clock gates pass the clock on, and the clock pins of other cells are its
+# sinks (registers and SRAMs). Any other pin that it reaches fails the session.
+set tree_pins {}
+set sink_pins {}
+set stray_pins {}
+array set walked {}
+set loads [get_fanout -from [get_ports clk] -pin_levels 1]
+while {[llength $loads] > 0} {
+  set next_loads {}
+  foreach pin $loads {
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    if {[info exists walked($name)]} continue
+    set walked($name) 1
+
+    set cell [get_cells -of_objects $pin]
+    set clock_outputs {}
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[llength [get_property $output clocks]] > 0} { lappend clock_outputs $output }
+    }
+    set tree_cell [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] \
+                           || [get_property $cell is_clock_gate]}]
+    if {!$tree_cell && [get_property $pin is_clock]} {
+      lappend sink_pins $pin
+    } elseif {$tree_cell && [llength $clock_outputs] > 0} {
+      lappend tree_pins $pin {*}$clock_outputs
+      foreach output $clock_outputs {
+        lappend next_loads {*}[get_fanout -from [get_nets -of_objects $output] -pin_levels 1]
+      }
+    } else {
+      lappend stray_pins $pin
+    }
+  }
+  set loads $next_loads
+}
+set off_tree 0
+foreach pin [all_registers -clock_pins] {
+  if {![info exists walked([get_full_name $pin])]} { incr off_tree }
+}
+puts "flat-timing $mode $corner: clock tree of [llength $tree_pins] buffer, inverter and gate pins and\
+  [llength $sink_pins] register and SRAM clock pins, [llength $stray_pins] stray pins,\
+  $off_tree register clock pins not on it"
+if {[llength $stray_pins] > 0} {
+  fail "the clock reaches [llength $stray_pins] pins that are neither tree cells nor clock pins,\
+    such as [lmap pin [lrange $stray_pins 0 2] {get_full_name $pin}]"
+}
+
+# Clock slew
+# The limit is the one that sign-off holds the clock pins to at the typical
+# corner (registers, SRAMs and the clock inputs of clock gates), here at this
+# session's corner and mode. The buffers' and inverters' pins of the tree are
+# reported beside them, without a limit, since the root's input slew comes from
+# the driving cell that the constraints give the clock port.
+set judged_pins $sink_pins
+foreach pin $tree_pins {
+  if {[get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] is_clock_gate] \
+        && [get_property $pin is_clock]} {
+    lappend judged_pins $pin
+  }
+}
+proc slew_of {pin} {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || abs($slew) > 1e29} {
+    fail "no slew at clock pin [get_full_name $pin] ($slew)"
+  }
+  return $slew
+}
+foreach level $levels {
+  set slew_count($level) 0
+  set slew_over($level) 0
+}
+foreach pin $judged_pins {
+  set level [level_of $pin]
+  set slew [slew_of $pin]
+  incr slew_count($level)
+  if {$slew > $slew_limit} { incr slew_over($level) }
+  if {![info exists slew_worst($level)] || $slew > [lindex $slew_worst($level) 0]} {
+    set slew_worst($level) [list $slew [get_full_name $pin]]
+  }
+}
+foreach pin $tree_pins {
+  set level [level_of $pin]
+  set slew [slew_of $pin]
+  if {![info exists tree_worst($level)] || $slew > [lindex $tree_worst($level) 0]} {
+    set tree_worst($level) [list $slew [get_full_name $pin]]
+  }
+}
+set clock_slew 0.0
+set slew_verdict PASS
+foreach level $levels {
+  if {$slew_count($level) == 0} {
+    measure "clock slew $level: no clock pins found: FAIL"
+    set slew_verdict FAIL
+    continue
+  }
+  lassign $slew_worst($level) slew pin
+  set verdict [expr {$slew_over($level) == 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set slew_verdict FAIL }
+  set clock_slew [expr {max($clock_slew, $slew)}]
+  set tree_note ""
+  if {[info exists tree_worst($level)]} {
+    set tree_note [format ", tree buffers up to %.1f ps at %s" {*}$tree_worst($level)]
+  }
+  measure [format "clock slew %s: %.1f ps at %s, %d of %d clock pins over %g ps%s: %s" \
+    $level $slew $pin $slew_over($level) $slew_count($level) $slew_limit $tree_note $verdict]
+}
+
+# Port registers: those that launch or capture on a partition port, on either
+# side. The timer's own arcs are followed, so ports held by case analysis
+# (scan_en) reach nothing, and the walk stops at the first register.
+set clocks [all_clocks]
+if {[llength $clocks] != 1} { fail "[llength $clocks] clocks in $sdc, where the skew limit needs one" }
+set period [get_property [lindex $clocks 0] period]
+set skew_limit [expr {$period * $skew_percent / 100.0}]
+array set port_register {}
+foreach partition [lrange $levels 1 end] {
+  foreach port [get_pins -quiet $partition/*] {
+    if {[llength [get_property $port clocks]] > 0} continue
+    if {[get_property $port direction] eq "input"} {
+      set ends [concat [get_fanout -from $port -endpoints_only] [get_fanin -to $port -startpoints_only]]
+    } else {
+      set ends [concat [get_fanin -to $port -startpoints_only] [get_fanout -from $port -endpoints_only]]
+    }
+    foreach pin $ends {
+      if {[get_property $pin is_port] || [get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} continue
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        set port_register([get_full_name $clock_pin]) $clock_pin
+      }
+    }
+  }
+}
+set arrival_sum 0.0
+foreach name [array names port_register] {
+  set arrival [get_property $port_register($name) arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e29} {
+    fail "no clock arrival at port register $name ($arrival)"
+  }
+  set port_arrival($name) $arrival
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+foreach level $levels { set skew_count($level) 0 }
+if {[array size port_register] > 0} {
+  set mean_arrival [expr {$arrival_sum / [array size port_register]}]
+  foreach name [array names port_register] {
+    set level [level_of $port_register($name)]
+    set offset [expr {$port_arrival($name) - $mean_arrival}]
+    incr skew_count($level)
+    if {![info exists skew_low($level)] || $offset < $skew_low($level)} { set skew_low($level) $offset }
+    if {![info exists skew_high($level)] || $offset > $skew_high($level)} { set skew_high($level) $offset }
+    if {![info exists skew_worst($level)] || abs($offset) > abs([lindex $skew_worst($level) 0])} {
+      set skew_worst($level) [list $offset $name]
+    }
+  }
+}
+set port_skew 0.0
+set skew_verdict PASS
+foreach level $levels {
+  if {$skew_count($level) == 0} {
+    measure "port register skew $level: no port registers found: FAIL"
+    set skew_verdict FAIL
+    continue
+  }
+  lassign $skew_worst($level) offset pin
+  set verdict [expr {abs($offset) <= $skew_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { set skew_verdict FAIL }
+  set port_skew [expr {max($port_skew, abs($offset))}]
+  measure [format "port register skew %s: %+.1f ps at %s, %d registers from %+.1f to %+.1f ps\
+    about the mean arrival of %.1f ps, limit %.1f ps: %s" $level $offset $pin $skew_count($level) \
+    $skew_low($level) $skew_high($level) $mean_arrival $skew_limit $verdict]
+}
+
 # Worst paths
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
@@ -112,6 +316,7 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 if {[info exists report]} {
   set channel [open $report w]
   puts $channel "Flat timing of rfu_top, mode $mode, corner $corner (ps)"
+  puts $channel "SDC $sdc"
   foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_FRONTEND_NETLIST FLAT_FRONTEND_SPEF FLAT_BANK_NETLIST FLAT_BANK_SPEF} {
     puts $channel "$name $::env($name)"
   }
@@ -127,12 +332,17 @@ set hold [worst_slack -min]
 foreach value [list $setup $hold] {
   if {![string is double -strict $value] || abs($value) > 1e29} { fail "no constrained path ($value)" }
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
-puts [format "flat-timing %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps: %s" \
-  $mode $corner $setup $hold $verdict]
+set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_verdict eq "PASS" && $skew_verdict eq "PASS" ? "PASS" : "FAIL"}]
+set summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps, clock slew %.1f ps (limit %g),\
+  port register skew %.1f ps (limit %.1f)" $setup $hold $clock_slew $slew_limit $port_skew $skew_limit]
+puts "flat-timing $mode $corner: $summary: $verdict"
 if {[info exists report]} {
   set channel [open $report a]
-  puts $channel [format "\nWorst setup slack %.1f ps, worst hold slack %.1f ps: %s" $setup $hold $verdict]
+  puts $channel ""
+  foreach line $measures {
+    puts $channel $line
+  }
+  puts $channel "\n[string totitle $summary]: $verdict"
   close $channel
 }
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

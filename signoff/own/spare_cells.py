@@ -26,6 +26,10 @@ CLUSTER = {
 }
 TIE_KIND = "tielo"
 TIE_PIN = "L"
+
+# The cluster holds only a tie-low cell, so a listed constant input is always 0. A constant 1 comes from a
+# used inverter or NAND2 whose own input is a listed constant.
+TIE_VALUE = 0
 FLOP_KIND = "sdff"
 
 # Clock gates (ICG) and latches are not registers
@@ -231,6 +235,57 @@ def check_composition(clusters, failures):
                     failures.add("composition", f"{component.name} is {component.cell}, expected {cell}")
 
 
+def read_used_list(path, failures):
+    """A release's used spares as {name: constant input pins}, or None when the list cannot be read."""
+    if not Path(path).is_file():
+        failures.add("missing file", path)
+        return None
+    listed = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if header is None:
+            header = fields
+            if header != ["spare", "constant_inputs"]:
+                failures.add("used list", f"{path} line {number}: header {line.strip()}, "
+                             "expected spare,constant_inputs")
+                return None
+            continue
+        if len(fields) != 2 or not fields[0]:
+            failures.add("used list", f"{path} line {number}: {line.strip()}")
+            continue
+        name, pins = fields[0], fields[1].split()
+        if name in listed:
+            failures.add("used list", f"{path} line {number}: {name} listed twice")
+        if len(set(pins)) != len(pins):
+            failures.add("used list", f"{path} line {number}: a pin of {name} named twice")
+        listed[name] = set(pins)
+    if header is None:
+        failures.add("used list", f"{path} has no header")
+        return None
+    return listed
+
+
+def check_used_list(listed, clusters, macros, used, failures):
+    spares = {component.name: component for kinds in clusters.values() for kind, found in kinds.items()
+              if kind != TIE_KIND for component in found.values()}
+    for name, pins in sorted(listed.items()):
+        component = spares.get(name)
+        if component is None:
+            failures.add("used list", f"{name} is not a spare gate or flop of this DEF")
+            continue
+        directions = macros[component.cell].directions
+        for pin in sorted(pins):
+            if directions.get(pin) != "INPUT":
+                failures.add("used list", f"{name} has no input pin {pin}")
+        if name not in used:
+            failures.add("listed spare free", f"{name} drives no net")
+    for name in sorted(set(used) - set(listed)):
+        failures.add("unlisted used spare", f"{name} drives {used[name]}")
+
+
 def signal_pins(component, macros, failures):
     macro = macros.get(component.cell)
     if macro is None:
@@ -257,8 +312,9 @@ def spare_states(clusters, macros, pins_of_net, net_of_pin):
     return used
 
 
-def check_connections(level, clusters, macros, pins_of_net, net_of_pin, used, failures):
-    """Inputs of free and used spares and clean tie nets. Returns the free spare flops."""
+def check_connections(level, clusters, macros, pins_of_net, net_of_pin, used, constants, failures):
+    """Inputs of free and used spares and clean tie nets. A used spare's pin in constants stays on its own
+    cluster's tie net. Returns the free spare flops."""
     owners = {component.name: (number, component) for number, kinds in clusters.items()
               for found in kinds.values() for component in found.values()}
     for (instance, pin), net in net_of_pin.items():
@@ -300,7 +356,12 @@ def check_connections(level, clusters, macros, pins_of_net, net_of_pin, used, fa
                         failures.add("floating input", f"{component.name} {pin}")
                         tied = False
                     elif component.name in used:
-                        if net in any_tie:
+                        if pin in constants.get(component.name, ()):
+                            if net != tie_net:
+                                expected = tie_net or f"a net driven by {prefix}_{TIE_KIND}_0 {TIE_PIN}"
+                                failures.add("constant off tie net", f"{component.name} {pin} is listed as a "
+                                             f"constant and is on {net}, not {expected}")
+                        elif net in any_tie:
                             failures.add("used spare on tie net", f"{component.name} {pin} is on {net}, "
                                          f"while its output drives {used[component.name]}")
                     elif net != tie_net:
@@ -379,7 +440,9 @@ def main():
     parser.add_argument("--target-um", type=float, required=True,
                         help="largest distance from a register to the nearest free spare flop")
     parser.add_argument("--list", help="CSV of the spare cells to write")
-    parser.add_argument("--used", type=int, required=True, help="spares that the release plans to use at this level")
+    plan = parser.add_mutually_exclusive_group(required=True)
+    plan.add_argument("--used", type=int, help="spares that the release plans to use at this level")
+    plan.add_argument("--used-list", help="the release's CSV of used spares and their constant inputs")
     args = parser.parse_args()
     label = f"spare-cells {args.level}"
     failures = Failures()
@@ -420,8 +483,15 @@ def main():
         verdict()
     check_composition(clusters, failures)
     used = spare_states(clusters, macros, design["pins_of_net"], design["net_of_pin"])
+    constants = {}
+    if args.used_list:
+        listed = read_used_list(args.used_list, failures)
+        if listed is None:
+            verdict()
+        check_used_list(listed, clusters, macros, used, failures)
+        constants = {name: pins for name, pins in listed.items() if name in used}
     free_flops = check_connections(args.level, clusters, macros, design["pins_of_net"], design["net_of_pin"], used,
-                                   failures)
+                                   constants, failures)
 
     spares = [component for kinds in clusters.values() for found in kinds.values() for component in found.values()]
     kinds = Counter({kind: 0 for kind in CLUSTER})
@@ -437,12 +507,18 @@ def main():
         for kind, found in cluster.items():
             used_kinds[kind] += [component.name for component in found.values() if component.name in used]
     shown = ", ".join(f"{kind} {len(used_kinds[kind])}" for kind in CLUSTER if used_kinds[kind])
+    if args.used_list:
+        print(f"{label}  used list {args.used_list} ({len(listed)} spares, "
+              f"{sum(len(pins) for pins in listed.values())} constant inputs)")
     print(f"{label}  used spares {len(used)} of {len(spares) - kinds[TIE_KIND]}" + (f" ({shown})" if shown else ""))
     for kind in CLUSTER:
         for name in sorted(used_kinds[kind]):
             print(f"{label}  used {kind} {name} drives {used[name]}")
-    if len(used) != args.used:
-        failures.add("used count", f"{len(used)} spares used, {args.used} planned")
+            for pin in sorted(constants.get(name, ())):
+                print(f"{label}  constant {TIE_VALUE} on {name} {pin} from {design['net_of_pin'].get((name, pin))}")
+    planned = len(listed) if args.used_list else args.used
+    if len(used) != planned:
+        failures.add("used count", f"{len(used)} spares used, {planned} planned")
 
     reach = register_reach(components, macros, units, free_flops, args.target_um, failures)
     print(f"{label}  free spare flops {len(free_flops)} of {kinds[FLOP_KIND]}")

@@ -7,13 +7,19 @@ import os
 import re
 import subprocess
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 sys.path.insert(0, str(Path(os.path.abspath(__file__)).parent))
-from spare_cells import (CLUSTER, FLOP_KIND, LEVELS, REGISTER_PREFIXES, TIE_KIND, TIE_PIN,  # noqa: E402
-                         Failures, centre, find_spares, read_def, read_lefs)
+from spare_cells import (CLUSTER, FLOP_KIND, LEVELS, REGISTER_PREFIXES, TIE_KIND, TIE_PIN, TIE_VALUE,  # noqa: E402
+                         Failures, centre, find_spares, read_def, read_lefs, read_used_list)
 
 CHECK = Path(os.path.abspath(__file__)).parent / "spare_cells.py"
+
+# A case without a reason must pass, and the check must then report exactly its spare as newly used, as (kind,
+# name, output net), followed by the pin and tie net of a constant that it keeps. Listed spares are added to the
+# plan, and a case with needs_list runs on a used list even when the given DEF is judged by a count.
+Case = namedtuple("Case", "label reason change description spare listed needs_list", defaults=((), False))
 
 
 class Copy:
@@ -78,8 +84,6 @@ class Copy:
 
 
 def cases(level, design, macros):
-    """Each case as (label, expected reason, edit of a Copy, description, used spare). A case without a reason must
-    pass, and the check must then report exactly that spare as used, as (kind, name, output net)."""
     clusters = find_spares(level, design["components"], Failures())
     if not clusters:
         raise ValueError(f"the DEF has no spare cells of level {level}")
@@ -142,33 +146,56 @@ def cases(level, design, macros):
     gate_net = f"{gate.name}_{pins(gate, 'OUTPUT')[0]}"
     buffer = first["buf"][0]
     buffer_net = f"{buffer.name}_{pins(buffer, 'OUTPUT')[0]}"
-    if {gate_net, buffer_net} & set(pins_of_net):
-        raise ValueError(f"the DEF already has a net {gate_net} or {buffer_net}")
+
+    # A NOR2 with B held low is an inverter
+    nor = first["nor2"][0]
+    nor_inputs = pins(nor, "INPUT")
+    nor_net = f"{nor.name}_{pins(nor, 'OUTPUT')[0]}"
+    if {gate_net, buffer_net, nor_net} & set(pins_of_net):
+        raise ValueError(f"the DEF already has a net {gate_net}, {buffer_net} or {nor_net}")
+
+    def insert_nor(copy):
+        insert(copy, nor, [functional], nor_net)
+
+    nor_description = (f"{nor.name} drives {target} D on {nor_net}, {nor_inputs[0]} moved to {functional}, "
+                       f"{nor_inputs[-1]} left on {tie_net}")
 
     return [
-        ("(a) input off its tie net", "floating input", lambda copy: copy.remove_connection(*tied[0]),
-         f"{tied[0][0]} {tied[0][1]} taken off {tie_net}", None),
-        ("(b) output on a functional net", "used spare on tie net", join_output,
-         f"{inverter.name} {output} joined to {functional}, its input left on {tie_net}", None),
-        ("(c) tie cell removed", "tie cell", drop_tie, f"{tie.name} removed", None),
-        ("(d) spare flops of the west half removed", "distance", drop_west_flops,
-         f"{len(west_flops)} spare flops west of x = {middle:.2f} um removed", None),
-        ("(e) cluster short of one cell", "composition", lambda copy: copy.remove_cell(missing, net_of_pin),
-         f"{missing.name} removed from {prefix}", None),
-        ("(f) used spare with one input tied", "used spare on tie net",
-         lambda copy: insert(copy, gate, ([functional, other] * len(gate_inputs))[:len(gate_inputs) - 1], gate_net),
-         f"{gate.name} drives {target} D on {gate_net}, {' and '.join(gate_inputs[:-1])} moved to {functional} "
-         f"and {other}, {gate_inputs[-1]} left on {tie_net}", None),
-        ("(g) spare buffer used", None, lambda copy: insert(copy, buffer, [functional], buffer_net),
-         f"{buffer.name} put in front of {target} D, from {functional} to {buffer_net}",
-         ("buf", buffer.name, buffer_net)),
+        Case("(a) input off its tie net", "floating input", lambda copy: copy.remove_connection(*tied[0]),
+             f"{tied[0][0]} {tied[0][1]} taken off {tie_net}", None),
+        Case("(b) output on a functional net", "used spare on tie net", join_output,
+             f"{inverter.name} {output} joined to {functional}, its input left on {tie_net}", None),
+        Case("(c) tie cell removed", "tie cell", drop_tie, f"{tie.name} removed", None),
+        Case("(d) spare flops of the west half removed", "distance", drop_west_flops,
+             f"{len(west_flops)} spare flops west of x = {middle:.2f} um removed", None),
+        Case("(e) cluster short of one cell", "composition", lambda copy: copy.remove_cell(missing, net_of_pin),
+             f"{missing.name} removed from {prefix}", None),
+        Case("(f) used spare with one input tied", "used spare on tie net",
+             lambda copy: insert(copy, gate, ([functional, other] * len(gate_inputs))[:len(gate_inputs) - 1],
+                                 gate_net),
+             f"{gate.name} drives {target} D on {gate_net}, {' and '.join(gate_inputs[:-1])} moved to {functional} "
+             f"and {other}, {gate_inputs[-1]} left on {tie_net}", None),
+        Case("(g) spare buffer used", None, lambda copy: insert(copy, buffer, [functional], buffer_net),
+             f"{buffer.name} put in front of {target} D, from {functional} to {buffer_net}",
+             ("buf", buffer.name, buffer_net), [(buffer.name, [])]),
+        Case("(i) tied input not listed as a constant", "used spare on tie net", insert_nor,
+             f"{nor_description}, listed with no constant", None, [(nor.name, [])], True),
+        Case("(j) tied input listed as a constant", None, insert_nor,
+             f"{nor_description}, listed with {nor_inputs[-1]} constant",
+             ("nor2", nor.name, nor_net, nor_inputs[-1], tie_net), [(nor.name, [nor_inputs[-1]])], True),
     ]
 
 
-def run_check(path, args, listing=None, used=None):
-    used = args.used if used is None else used
-    command = [sys.executable, str(CHECK), str(path), "--level", args.level, "--target-um", str(args.target_um),
-               "--used", str(used)]
+def write_used_list(path, rows):
+    lines = ["# used spares of a copy made by spare_cells_bad.py", "spare,constant_inputs"]
+    lines += [f"{name},{' '.join(pins)}" for name, pins in rows]
+    path.write_text("\n".join(lines) + "\n")
+    return ["--used-list", str(path)]
+
+
+def run_check(path, args, plan, listing=None):
+    command = [sys.executable, str(CHECK), str(path), "--level", args.level, "--target-um", str(args.target_um)]
+    command += plan
     for lef in args.lef:
         command += ["--lef", lef]
     if listing:
@@ -179,12 +206,12 @@ def run_check(path, args, listing=None, used=None):
     return result.returncode, verdict, lines
 
 
-def used_in_list(listing):
-    """(name, output net) of each row that the list marks used."""
+def in_list(listing, state):
+    """(name, output net) of each row that the list marks with the given state."""
     if not listing.is_file():
         return None
     rows = csv.DictReader(line for line in listing.read_text().splitlines() if not line.startswith("#"))
-    return [(row["name"], row["output_net"]) for row in rows if row.get("state") == "used"]
+    return [(row["name"], row["output_net"]) for row in rows if row.get("state") == state]
 
 
 def main():
@@ -193,7 +220,9 @@ def main():
     parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target-um", type=float, required=True)
-    parser.add_argument("--used", type=int, required=True, help="spares used in the given DEF")
+    planned = parser.add_mutually_exclusive_group(required=True)
+    planned.add_argument("--used", type=int, help="spares used in the given DEF")
+    planned.add_argument("--used-list", help="the release's list of the spares used in the given DEF")
     parser.add_argument("--work", required=True, help="folder for the copies")
     args = parser.parse_args()
     label = f"spare-cells-bad {args.level}"
@@ -203,19 +232,45 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     given = work / "given.csv"
     given.unlink(missing_ok=True)
-    code, verdict, _ = run_check(args.def_path, args, given)
+    given_plan = ["--used-list", args.used_list] if args.used_list else ["--used", str(args.used)]
+    code, verdict, _ = run_check(args.def_path, args, given_plan, given)
     good = code == 0 and verdict.endswith(": PASS")
-    before = set(used_in_list(given) or [])
+    before = set(in_list(given, "used") or [])
     print(f"{label}  good DEF {args.def_path}")
     print(f"{label}    {verdict}  {'PASS' if good else 'FAIL'}")
     if not good:
         failed.append("good DEF")
 
+    # Used spares of the given DEF, which the copies' lists start from
+    if args.used_list:
+        listed = read_used_list(args.used_list, Failures()) or {}
+        base = [(name, sorted(pins)) for name, pins in listed.items()]
+    else:
+        base = [(name, []) for name, _ in sorted(before)]
+
+    def plan_for(path, case):
+        if args.used_list or case.needs_list:
+            return write_used_list(path.with_suffix(".used.csv"), base + list(case.listed))
+        return ["--used", str(args.used + len(case.listed))]
+
     # The same DEF against a plan that uses one more spare
-    code, verdict, _ = run_check(args.def_path, args, used=args.used + 1)
-    caught = code == 1 and re.search(r": FAIL \(.*\bused count \d+", verdict) is not None
-    print(f"{label}  (h) the given DEF against {args.used + 1} planned spares")
-    print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for used count)")
+    if args.used_list:
+        free = next(iter(in_list(given, "free") or []), (None, None))[0]
+        reason = "listed spare free"
+        description = f"the given DEF against its list with {free} added"
+        plan = write_used_list(work / "given_h.used.csv", base + [(free, [])]) if free else None
+    else:
+        reason = "used count"
+        description = f"the given DEF against {args.used + 1} planned spares"
+        plan = ["--used", str(args.used + 1)]
+    print(f"{label}  (h) {description}")
+    if plan is None:
+        verdict = f"no free spare in {given}"
+        caught = False
+    else:
+        code, verdict, _ = run_check(args.def_path, args, plan)
+        caught = code == 1 and re.search(rf": FAIL \(.*\b{re.escape(reason)} \d+", verdict) is not None
+    print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for {reason})")
     if not caught:
         failed.append("(h)")
 
@@ -231,32 +286,37 @@ def main():
         print(f"{label}: FAIL (no bad copies made: {error!r})")
         sys.exit(1)
 
-    for name, reason, change, description, spare in plans:
+    for case in plans:
+        name = case.label
         copy = Copy()
-        path = work / f"{Path(args.def_path).stem}_{'bad' if reason else 'good'}_{name[1]}.def"
+        path = work / f"{Path(args.def_path).stem}_{'bad' if case.reason else 'good'}_{name[1]}.def"
         try:
-            change(copy)
+            case.change(copy)
             path.write_text(copy.apply(text))
         except ValueError as error:
             print(f"{label}  {name}: cannot make the copy ({error})  FAIL")
             failed.append(name[:3])
             continue
-        print(f"{label}  {name}: {description}")
-        if reason:
-            code, verdict, _ = run_check(path, args)
-            caught = code == 1 and re.search(rf": FAIL \(.*\b{re.escape(reason)} \d+", verdict) is not None
-            print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for {reason})")
+        print(f"{label}  {name}: {case.description}")
+        if case.reason:
+            code, verdict, _ = run_check(path, args, plan_for(path, case))
+            caught = code == 1 and re.search(rf": FAIL \(.*\b{re.escape(case.reason)} \d+", verdict) is not None
+            print(f"{label}    {verdict}  {'PASS' if caught else 'FAIL'} (expected FAIL for {case.reason})")
             if not caught:
                 failed.append(name[:3])
             continue
 
-        # A good copy must pass with its spare reported and listed as used
-        kind, spare_name, output_net = spare
+        # A good copy must pass with its spare reported and listed as used, and its constant reported
+        kind, spare_name, output_net, *constant = case.spare
         listing = path.with_suffix(".csv")
         listing.unlink(missing_ok=True)
-        code, verdict, lines = run_check(path, args, listing, used=args.used + 1)
+        code, verdict, lines = run_check(path, args, plan_for(path, case), listing)
         reported = any(line.endswith(f"  used {kind} {spare_name} drives {output_net}") for line in lines)
-        listed = [row for row in used_in_list(listing) or [] if row not in before] == [(spare_name, output_net)]
+        if constant:
+            pin, tie_net = constant
+            reported &= any(line.endswith(f"  constant {TIE_VALUE} on {spare_name} {pin} from {tie_net}")
+                            for line in lines)
+        listed = [row for row in in_list(listing, "used") or [] if row not in before] == [(spare_name, output_net)]
         accepted = code == 0 and verdict.endswith(": PASS") and reported and listed
         print(f"{label}    {verdict}  {'PASS' if accepted else 'FAIL'} (expected PASS with {spare_name} used"
               + ("" if reported else ", not reported") + ("" if listed else ", not listed") + ")")
