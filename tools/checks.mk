@@ -16,10 +16,12 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # flow files stay those of variant base. Release 1.2 adds spare cells to every
 # level (variant spare_cells). Release 1.3 changes the bank's metal only
 # (variant error_source); its front end is that of 1.2, and its top is the
-# 1.2 top with the 1.3 bank's GDS. The top's DEF is the one that its sign-off
+# 1.2 top with the 1.3 bank's GDS. Release 1.4, the default, is the 1.1 GHz
+# grade, every level laid out again with spare cells (variant spare_cells in
+# build/grade_1100mhz). The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
-OWN_RELEASE ?= 1.3
+OWN_RELEASE ?= 1.4
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
 own_run_rfu_frontend := rfu_frontend
 own_variant_rfu_frontend := base
@@ -56,22 +58,42 @@ own_variant_rfu_top := error_source
 OWN_BANK_LEF := $(OWN_ROOT)/build/eco/error_source/rfu_bank/views/rfu_bank.lef
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
 OWN_TOP_DEF := $(OWN_ROOT)/build/rfu_top/pnr/results/asap7/rfu_top/error_source/final.def
+else ifeq ($(OWN_RELEASE),1.4)
+own_run_rfu_bank := rfu_bank_1100mhz
+own_run_rfu_frontend := rfu_frontend_1100mhz
+own_run_rfu_top := rfu_top_1100mhz
+own_variant_rfu_bank := spare_cells
+own_variant_rfu_frontend := spare_cells
+own_variant_rfu_top := spare_cells
+OWN_LAYOUTS := $(OWN_ROOT)/build/grade_1100mhz
+OWN_BANK_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_bank/views/rfu_bank.lef
+OWN_FRONTEND_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+OWN_TOP_DEF := $(OWN_LAYOUTS)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+OWN_GRADE := _1100mhz
+OWN_CLOCK_SLEW_PS := 60
 else
-$(error OWN_RELEASE is 1.0, 1.1, 1.2 or 1.3, not "$(OWN_RELEASE)")
+$(error OWN_RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not "$(OWN_RELEASE)")
 endif
 OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
+
+# Release 1.4 is the 1.1 GHz grade: its layouts are in a folder of their own,
+# and its constraints and layout settings carry the grade's name
+OWN_LAYOUTS ?= $(OWN_ROOT)/build
+OWN_GRADE ?=
+OWN_CLOCK_SLEW_PS ?=
+own_sdc = $(OWN_ROOT)/constraints/rfu_top$(OWN_GRADE).$(1).sdc
 
 # Final netlist and parasitics of a level, and the top's final DEF: sign-off's
 # own when the release's whole run has written them, else the layout flow's
 own_signoff = $(OWN_ROOT)/build/signoff/$(own_run_$(1))
-own_flow = $(OWN_ROOT)/build/$(1)/pnr/results/asap7/$(1)/$(own_variant_$(1))
+own_flow = $(OWN_LAYOUTS)/$(1)/pnr/results/asap7/$(1)/$(own_variant_$(1))
 own_corner_tag = $(if $(filter slow,$(1)),SS,FF)
 own_from_signoff = $(and $(wildcard $(call own_signoff,$(1))/layout/final.v),$(wildcard $(call own_signoff,$(1))/parasitics/SS.spef),$(wildcard $(call own_signoff,$(1))/parasitics/FF.spef))
 own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout/final.v,$(call own_flow,$(1))/6_final.v)
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
 own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
-OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2 1.3,$(OWN_RELEASE)),spare-cells)
+OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2 1.3 1.4,$(OWN_RELEASE)),spare-cells)
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
@@ -89,16 +111,17 @@ own-checks:
 own_flat_log = $(OWN_BUILD)/flat/$(1).$(2).log
 define own_flat_session
 echo "flat-timing $(1) $(2): $(call own_netlist,rfu_top) $(call own_spef,rfu_top,$(2)) $(call own_netlist,rfu_frontend) $(call own_spef,rfu_frontend,$(2)) $(call own_netlist,rfu_bank) $(call own_spef,rfu_bank,$(2))"; \
-(cd $(OWN_ROOT) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+(cd $(OWN_ROOT) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) FLAT_SDC=$(call own_sdc,$(1)) \
+  FLAT_CLOCK_SLEW_PS=$(OWN_CLOCK_SLEW_PS) \
   FLAT_TOP_NETLIST=$(call own_netlist,rfu_top) FLAT_TOP_SPEF=$(call own_spef,rfu_top,$(2)) \
   FLAT_FRONTEND_NETLIST=$(call own_netlist,rfu_frontend) FLAT_FRONTEND_SPEF=$(call own_spef,rfu_frontend,$(2)) \
   FLAT_BANK_NETLIST=$(call own_netlist,rfu_bank) FLAT_BANK_SPEF=$(call own_spef,rfu_bank,$(2)) \
   timeout $(OWN_TIMEOUT) $(OWN_STA) $(OWN_SCRIPTS)/flat_timing.tcl) > $(call own_flat_log,$(1),$(2)) 2>&1; \
 rc=$$?; \
 grep "^flat-timing $(1) $(2):" $(call own_flat_log,$(1),$(2)); \
-grep -q "^flat-timing $(1) $(2): .*\(PASS\|FAIL\)" $(call own_flat_log,$(1),$(2)) || \
+grep -q "^flat-timing $(1) $(2): worst setup slack .*\(PASS\|FAIL\)" $(call own_flat_log,$(1),$(2)) || \
   echo "flat-timing $(1) $(2): FAIL (exit $$rc with no verdict, see $(call own_flat_log,$(1),$(2)))"; \
-if [ $$rc -ne 0 ] || ! grep -q "^flat-timing $(1) $(2): .*PASS$$" $(call own_flat_log,$(1),$(2)); then status=1; fi;
+if [ $$rc -ne 0 ] || ! grep -q "^flat-timing $(1) $(2): worst setup slack .*: PASS$$" $(call own_flat_log,$(1),$(2)); then status=1; fi;
 endef
 
 flat-timing:
@@ -139,7 +162,7 @@ floorplan-targets:
 	  $(foreach vt,R L SL,--lef $(OWN_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram_256x64,--lef $(OWN_LEF)/$(macro).lef) \
 	  --lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF) \
-	  --top-check $(OWN_ROOT)/flow/rfu_top/check_top.py --top-config $(OWN_ROOT)/flow/rfu_top/config.mk
+	  --top-check $(OWN_ROOT)/flow/rfu_top/check_top.py --top-config $(OWN_ROOT)/flow/rfu_top/config$(OWN_GRADE).mk
 
 ir-share:
 	@python3 $(OWN_SCRIPTS)/ir_share.py --top $(call own_signoff,rfu_top)/report.json \
@@ -157,12 +180,13 @@ own_spare_name_rfu_bank := bank
 own_spare_name_rfu_frontend := frontend
 own_spare_name_rfu_top := top
 own_def = $(if $(filter rfu_top,$(1)),$(own_top_def),$(firstword $(wildcard $(call own_signoff,$(1))/layout/final.def) $(call own_flow,$(1))/6_final.def))
-own_spare_used_rfu_bank := $(if $(filter 1.3,$(OWN_RELEASE)),7,0)
+own_spare_used_rfu_bank := 0
 own_spare_used_rfu_frontend := 0
 own_spare_used_rfu_top := 0
+own_spare_list_rfu_bank := $(if $(filter 1.3,$(OWN_RELEASE)),$(OWN_ROOT)/eco/error_source/used_spares.csv)
 own_spare_args = $(call own_def,$(1)) --level $(own_spare_name_$(1)) $(addprefix --lef ,$(OWN_CELL_LEFS)) \
   $(if $(filter rfu_top,$(1)),--lef $(OWN_FRONTEND_LEF) --lef $(OWN_BANK_LEF)) --target-um $(own_spare_target_$(1)) \
-  --used $(own_spare_used_$(1))
+  $(if $(own_spare_list_$(1)),--used-list $(own_spare_list_$(1)),--used $(own_spare_used_$(1)))
 
 .PHONY: spare-cells spare-cells-bad
 spare-cells:
@@ -192,7 +216,7 @@ spare-cells-bad:
 	  esac; \
 	  python3 $(OWN_SCRIPTS)/spare_cells_bad.py $$args --work $(OWN_BUILD)/spare_bad/$$level \
 	    > $(OWN_BUILD)/spare_bad/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -n 11 $(OWN_BUILD)/spare_bad/$$level.log; \
+	  tail -n 15 $(OWN_BUILD)/spare_bad/$$level.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spare-cells-bad: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells-bad: PASS"
 

@@ -1,7 +1,7 @@
 # Layout of the partitions: ORFS stages run on laypnr
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_BUILD ?= $(PNR_ROOT)/build
+PNR_BUILD ?= $(PNR_ROOT)/$(GRADE_BUILD)
 PNR_PARTITIONS ?= rfu_bank rfu_frontend
 PNR_LEVELS ?= $(PNR_PARTITIONS) rfu_top
 PNR_THREADS ?= 4
@@ -39,33 +39,40 @@ pnr_hooks_grt :=
 pnr_hooks_route :=
 pnr_hooks_final :=
 
-# Netlist from synthesis
+# Netlist from synthesis, constraints and settings of the grade
 pnr_netlist = $(PNR_BUILD)/$(1)/synth/$(1).v
-pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
+pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1)$(grade_suffix).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
+pnr_config = $(PNR_ROOT)/flow/$(1)/config$(grade_suffix).mk
 pnr_work = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 pnr_stamp = $(call pnr_work,$(1))/stamps/$(2).sha256
 
-pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+# The steps of one call depend on each other, so they run one at a time even
+# when the levels run side by side.
+pnr_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(call pnr_config,$(1)) \
   WORK_HOME=$(call pnr_work,$(1)) \
+  BUILD=$(PNR_BUILD) \
   OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(call pnr_netlist,$(1)) \
   SDC_FILE=$(call pnr_sdc,$(1)) \
   NUM_CORES=$(PNR_THREADS)
 
 # Content of everything a stage reads, hashed: dates never trigger a rerun
-pnr_inputs = $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/tools/pnr.mk \
+pnr_inputs = $(sort $(PNR_ROOT)/flow/$(1)/config.mk $(call pnr_config,$(1))) $(PNR_ROOT)/tools/pnr.mk \
   $(addprefix $(PNR_ROOT)/flow/scripts/,$(pnr_hooks_$(2))) \
-  $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1).*.sdc) \
+  $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1)$(grade_suffix).*.sdc) \
   $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1))) \
   $(pnr_inputs_$(1)) $(pnr_inputs_$(1)_$(2))
 
 # The top also reads its own hooks and the partitions' views at every stage,
-# and their GDS in the final stage, where it is merged with its own.
-pnr_views = $(PNR_BUILD)/$(1)/views/$(1).lef $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib
+# and their GDS in the final stage, where it is merged with its own. A speed
+# grade's top reads its partitions with their spare cells.
+pnr_view_dir = $(PNR_BUILD)/$(if $(GRADE),eco/spare_cells/)$(1)/views
+pnr_partition_gds = $(call pnr_work,$(1))/results/asap7/$(1)/$(if $(GRADE),spare_cells,base)/6_final.gds
+pnr_views = $(addprefix $(call pnr_view_dir,$(1))/,$(1).lef $(1)_slow.lib $(1)_fast.lib)
 pnr_inputs_rfu_top = $(wildcard $(PNR_ROOT)/flow/rfu_top/*.tcl) $(foreach level,$(PNR_PARTITIONS),$(call pnr_views,$(level)))
-pnr_inputs_rfu_top_final = $(foreach level,$(PNR_PARTITIONS),$(call pnr_results,$(level))/6_final.gds)
+pnr_inputs_rfu_top_final = $(foreach level,$(PNR_PARTITIONS),$(call pnr_partition_gds,$(level)))
 
 define pnr_stage_rule
 .PHONY: pnr-$(1)-$(2)
@@ -123,7 +130,7 @@ pnr-$(1)-def: $(call pnr_work,$(1))/floorplan.def $(call pnr_work,$(1))/place.de
 
 pnr-$(1)-check: pnr-$(1)-def
 	$(OPENROAD_VIEWER) -exit -no_splash -python $(PNR_ROOT)/flow/check_floorplan.py \
-	  --level $(1) --config $(PNR_ROOT)/flow/$(1)/config.mk \
+	  --level $(1) --config $(call pnr_config,$(1)) \
 	  --floorplan $(call pnr_work,$(1))/floorplan.def --placed $(call pnr_work,$(1))/place.def
 
 pnr-$(1)-image: pnr-$(1)-def
@@ -154,7 +161,7 @@ $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_level_rules,$(level))))
 # Top: floorplan check, track use around the keep-out, and the picture
 pnr_top_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/$(level)/views/$(level).lef)
+  $(foreach level,$(PNR_PARTITIONS),$(call pnr_view_dir,$(level))/$(level).lef)
 
 .PHONY: pnr-rfu_top-check pnr-rfu_top-congestion pnr-rfu_top-image
 
@@ -162,8 +169,8 @@ pnr-rfu_top-check: $(call pnr_work,rfu_top)/place.def
 	python3 $(PNR_ROOT)/flow/rfu_top/check_top.py $< $(pnr_top_lefs) > $(call pnr_work,rfu_top)/check_top.log; \
 	  status=$$?; cat $(call pnr_work,rfu_top)/check_top.log; \
 	  $(OPENROAD_VIEWER) -exit -no_splash -python $(PNR_ROOT)/flow/check_floorplan.py \
-	    --level rfu_top --config $(PNR_ROOT)/flow/rfu_top/config.mk --placed $< \
-	    $(foreach level,$(PNR_PARTITIONS),--lef $(PNR_BUILD)/$(level)/views/$(level).lef) || status=1; \
+	    --level rfu_top --config $(call pnr_config,rfu_top) --placed $< \
+	    $(foreach level,$(PNR_PARTITIONS),--lef $(call pnr_view_dir,$(level))/$(level).lef) || status=1; \
 	  exit $$status
 
 pnr-rfu_top-congestion: $(call pnr_work,rfu_top)/grt.def
@@ -175,7 +182,7 @@ pnr-rfu_top-congestion: $(call pnr_work,rfu_top)/grt.def
 
 pnr-rfu_top-image: $(call pnr_work,rfu_top)/final.def
 	cd $(call pnr_work,rfu_top) && QT_QPA_PLATFORM=offscreen DEF=final.def IMAGE=layout_full.png \
-	  PARTITION_LEFS="$(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/$(level)/views/$(level).lef)" \
+	  PARTITION_LEFS="$(foreach level,$(PNR_PARTITIONS),$(call pnr_view_dir,$(level))/$(level).lef)" \
 	  $(OPENROAD_VIEWER) -exit -no_splash -gui $(PNR_ROOT)/flow/rfu_top/layout_image.tcl > layout_image.log 2>&1
 	convert $(call pnr_work,rfu_top)/layout_full.png -resize 480x480 $(call pnr_work,rfu_top)/layout.png
 	test -s $(call pnr_work,rfu_top)/layout.png

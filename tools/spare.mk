@@ -4,17 +4,34 @@
 
 SPARE := spare_cells
 SPARE_VARIANT ?= $(SPARE)
-SPARE_HOME := build/eco/$(SPARE_VARIANT)
+SPARE_HOME := $(GRADE_BUILD)/eco/$(SPARE_VARIANT)
 SPARE_LEVELS := rfu_bank rfu_frontend rfu_top
 
 # Release 1.1 start of each level: the bank of the error index ECO, the front
-# end of 1.0 and the top of 1.1 (the 1.0 top's database)
+# end of 1.0 and the top of 1.1 (the 1.0 top's database). A speed grade starts
+# from its own final layouts, and its partitions must keep the outlines and
+# pins of release 1.3.
+ifeq ($(GRADE),)
 spare_start_rfu_bank = $(ECO_VARIANT_RESULTS)
 spare_start_rfu_frontend = $(call pnr_results,rfu_frontend)
 spare_start_rfu_top = $(ECO_TOP_RESULTS)
 spare_start_target_rfu_bank := eco-views
 spare_start_target_rfu_frontend := pnr-rfu_frontend-final
 spare_start_target_rfu_top := eco-top
+spare_lef_before_rfu_bank = $(ECO_BANK_VIEWS)/rfu_bank.lef
+spare_lef_before_rfu_frontend = $(PNR_BUILD)/rfu_frontend/views/rfu_frontend.lef
+spare_lef_target_rfu_frontend := pnr-rfu_frontend-views
+else
+spare_start_rfu_bank = $(call pnr_results,rfu_bank)
+spare_start_rfu_frontend = $(call pnr_results,rfu_frontend)
+spare_start_rfu_top = $(call pnr_results,rfu_top)
+spare_start_target_rfu_bank := pnr-rfu_bank-final
+spare_start_target_rfu_frontend := pnr-rfu_frontend-final
+spare_start_target_rfu_top := pnr-rfu_top-final
+spare_lef_before_rfu_bank = $(PNR_ROOT)/build/eco/error_source/rfu_bank/views/rfu_bank.lef
+spare_lef_before_rfu_frontend = $(PNR_ROOT)/build/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+spare_lef_target_rfu_frontend :=
+endif
 spare_name_rfu_bank := bank
 spare_name_rfu_frontend := frontend
 spare_name_rfu_top := top
@@ -36,7 +53,7 @@ spare_orfs_rfu_top = $(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SPARE_VARIANT) \
   ADDITIONAL_GDS="$(abspath $(call spare_results,rfu_frontend))/6_final.gds $(abspath $(call spare_results,rfu_bank))/6_final.gds"
 
 spare_layout_inputs = $(addprefix $(spare_start_$(1))/,6_final.odb 6_final.sdc) eco/$(SPARE)/spare_cells.tcl \
-  flow/$(1)/config.mk tools/spare.mk tools/pnr.mk
+  flow/$(1)/config.mk $(if $(GRADE),$(call pnr_config,$(1))) tools/spare.mk tools/pnr.mk
 spare_layout_inputs_rfu_top = $(foreach level,rfu_bank rfu_frontend,$(call spare_results,$(level))/6_final.gds \
   $(addprefix $(call spare_views,$(level))/,$(level).lef $(level)_slow.lib $(level)_fast.lib))
 
@@ -68,16 +85,15 @@ endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_layout_rule,$(level))))
 
 # Views of a changed partition, one corner a session, from the final SDC
-# without set_driving_cell, and its LEF against release 1.1's
-spare_lef_1.1_rfu_bank = $(ECO_BANK_VIEWS)/rfu_bank.lef
-spare_lef_1.1_rfu_frontend = $(PNR_BUILD)/rfu_frontend/views/rfu_frontend.lef
+# without set_driving_cell, and its LEF against the one before: release
+# 1.1's, or release 1.3's for a speed grade
 spare_views_inputs = $(addprefix $(call spare_results,$(1))/,6_final.odb 6_final.sdc 6_final.spef) \
   flow/rfu_top/typical_views.tcl eco/error_index/compare_lef.py tools/spare.mk tools/pnr.mk
 
 spare-views: $(addprefix spare-views-,rfu_bank rfu_frontend)
 
 define spare_views_rule
-spare-views-$(1): spare-layout-$(1) $(if $(filter rfu_frontend,$(1)),pnr-rfu_frontend-views)
+spare-views-$(1): spare-layout-$(1) $(if $(filter rfu_frontend,$(1)),$(spare_lef_target_rfu_frontend))
 	@hash=$$$$(cat $(call spare_views_inputs,$(1)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call spare_views,$(1))/$(1)_typical.lib ] && [ "$$$$hash" = "$$$$(cat $(call spare_stamp,$(1),views) 2>/dev/null)" ]; then \
 	  echo "$(1) $(SPARE_VARIANT) views: inputs unchanged"; \
@@ -101,6 +117,6 @@ spare-views-build-$(1):
 	  VIEW=$(call spare_views,$(1))/$(1)_typical.lib FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_EXE) -exit -no_init flow/rfu_top/typical_views.tcl > $(call spare_views,$(1))/$(1)_typical.log 2>&1
 	test -s $(call spare_views,$(1))/$(1)_typical.lib
-	python3 eco/error_index/compare_lef.py $(spare_lef_1.1_$(1)) $(call spare_views,$(1))/$(1).lef
+	python3 eco/error_index/compare_lef.py $(spare_lef_before_$(1)) $(call spare_views,$(1))/$(1).lef
 endef
 $(foreach level,rfu_bank rfu_frontend,$(eval $(call spare_views_rule,$(level))))

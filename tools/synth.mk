@@ -2,6 +2,13 @@
 # the project's root and run from there.
 
 SYNTH_LEVELS := rfu_bank rfu_frontend rfu_top
+
+# Speed grade: empty for the 1.0 GHz part, 1100mhz for the 1.1 GHz grade. A
+# grade has its own design descriptions, constraints and layout settings
+# (NAME_GRADE) and builds into a folder of its own.
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+GRADE_BUILD := build$(if $(GRADE),/grade_$(GRADE))
 SYNTH_THREADS ?= 4
 EQCHECK_WALL_S ?= 1800
 
@@ -26,8 +33,8 @@ SYNTH_BLACKBOXES_rfu_frontend :=
 SYNTH_BLACKBOXES_rfu_top := rfu_bank rfu_frontend
 
 # RTL of a level: the files of its design description, without the macro models
-design_files = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); \
-  print(" ".join(f for f in d["files"] if not f.startswith("rtl/models/")))')
+design_files = $(shell python3 -c 'import json; d = json.load(open("designs/$(1)$(grade_suffix).json")); \
+  print(" ".join(f for f in d["files"] if "rtl/models/" not in f))')
 
 # A rule reruns when the content of its inputs changes. Each stamp holds the
 # hashes of the inputs and is rewritten only when they differ.
@@ -42,48 +49,48 @@ equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 synth-force:
 
 define synth_level
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $(GRADE_BUILD)/$(1)/synth/$(1).v
 
-build/$(1)/synth/inputs.sha256: synth-force
+$(GRADE_BUILD)/$(1)/synth/inputs.sha256: synth-force $(if $(GRADE),error-source-src)
 	@$$(call update_stamp,$$@,files="$$(call design_files,$(1))" && test -n "$$$$files" && \
-	  ls $(SYNTH_LIBS) > /dev/null && sha256sum $$$$files constraints/$(1).flow.sdc tools/synth.tcl tools/synth.mk && \
+	  ls $(SYNTH_LIBS) > /dev/null && sha256sum $$$$files constraints/$(1)$(grade_suffix).flow.sdc tools/synth.tcl tools/synth.mk && \
 	  echo $(SYNTH_LIBS) $(SYNTH_BLACKBOXES_$(1)) && gatesyn --version)
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
-	rm -rf build/$(1)/synth/stages $$@
-	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_LIBS="$(SYNTH_LIBS)" \
-	  SYNTH_SDC=constraints/$(1).flow.sdc SYNTH_FILES="$$(call design_files,$(1))" \
+$(GRADE_BUILD)/$(1)/synth/$(1).v: $(GRADE_BUILD)/$(1)/synth/inputs.sha256
+	rm -rf $(GRADE_BUILD)/$(1)/synth/stages $$@
+	SYNTH_TOP=$(1) SYNTH_OUT=$(GRADE_BUILD)/$(1)/synth SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  SYNTH_SDC=constraints/$(1)$(grade_suffix).flow.sdc SYNTH_FILES="$$(call design_files,$(1))" \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  gatesyn tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || \
-	  { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|worst slack" build/$(1)/synth/synth.log build/$(1)/synth/results.txt
+	  gatesyn tools/synth.tcl > $(GRADE_BUILD)/$(1)/synth/synth.log 2>&1 || \
+	  { tail -20 $(GRADE_BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|worst slack" $(GRADE_BUILD)/$(1)/synth/synth.log $(GRADE_BUILD)/$(1)/synth/results.txt
 
 # Equivalence of a level's netlist (by default the synthesized one) with its
 # RTL, in functional mode: scan_en held at 0 and the scan outputs left out.
-EQUIV_NETLIST_$(1) ?= build/$(1)/synth/$(1).v
-EQUIV_HINTS_$(1) ?= build/$(1)/synth/stages
+EQUIV_NETLIST_$(1) ?= $(GRADE_BUILD)/$(1)/synth/$(1).v
+EQUIV_HINTS_$(1) ?= $(GRADE_BUILD)/$(1)/synth/stages
 
-equiv-$(1): build/eqcheck/$(1)/pass
+equiv-$(1): $(GRADE_BUILD)/eqcheck/$(1)/pass
 eqcheck-$(1): equiv-$(1)
 
-build/eqcheck/$(1)/inputs.sha256: synth-force $$(EQUIV_NETLIST_$(1))
+$(GRADE_BUILD)/eqcheck/$(1)/inputs.sha256: synth-force $$(EQUIV_NETLIST_$(1))
 	@$$(call update_stamp,$$@,files="$$(call design_files,$(1))" && test -n "$$$$files" && \
 	  sha256sum $$$$files $$(EQUIV_NETLIST_$(1)) tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py && \
 	  echo $(EQCHECK_LIBS) $(SYNTH_BLACKBOXES_$(1)) $(EQCHECK_WALL_S) && eqcheck --version)
 
-build/eqcheck/$(1)/pass: build/eqcheck/$(1)/inputs.sha256
-	rm -rf build/eqcheck/$(1)/in build/eqcheck/$(1)/pass
-	mkdir -p build/eqcheck/$(1)/in
+$(GRADE_BUILD)/eqcheck/$(1)/pass: $(GRADE_BUILD)/eqcheck/$(1)/inputs.sha256
+	rm -rf $(GRADE_BUILD)/eqcheck/$(1)/in $(GRADE_BUILD)/eqcheck/$(1)/pass
+	mkdir -p $(GRADE_BUILD)/eqcheck/$(1)/in
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
-	  --remove-port scan_out --findings build/eqcheck/$(1)/in/ref.findings \
-	  -o build/eqcheck/$(1)/in/ref.v $$(call design_files,$(1)) > build/eqcheck/$(1)/ref.log 2>&1
-	python3 tools/eqcheck/drop_ports.py $$(EQUIV_NETLIST_$(1)) build/eqcheck/$(1)/in/$(1).v scan_out
-	if [ -d "$$(EQUIV_HINTS_$(1))" ]; then cp -r $$(EQUIV_HINTS_$(1)) build/eqcheck/$(1)/in/stages; fi
+	  --remove-port scan_out --findings $(GRADE_BUILD)/eqcheck/$(1)/in/ref.findings \
+	  -o $(GRADE_BUILD)/eqcheck/$(1)/in/ref.v $$(call design_files,$(1)) > $(GRADE_BUILD)/eqcheck/$(1)/ref.log 2>&1
+	python3 tools/eqcheck/drop_ports.py $$(EQUIV_NETLIST_$(1)) $(GRADE_BUILD)/eqcheck/$(1)/in/$(1).v scan_out
+	if [ -d "$$(EQUIV_HINTS_$(1))" ]; then cp -r $$(EQUIV_HINTS_$(1)) $(GRADE_BUILD)/eqcheck/$(1)/in/stages; fi
 	sed -e 's|@TOP@|$(1)|g' -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
 	  -e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|" -e 's|,]|]|' \
-	  -e "s|@HINTS@|$$$$(test -d build/eqcheck/$(1)/in/stages && echo "'in/stages'")|" \
-	  tools/eqcheck/job.yaml.in > build/eqcheck/$(1)/job.yaml
-	cd $$$$(realpath build/eqcheck/$(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  -e "s|@HINTS@|$$$$(test -d $(GRADE_BUILD)/eqcheck/$(1)/in/stages && echo "'in/stages'")|" \
+	  tools/eqcheck/job.yaml.in > $(GRADE_BUILD)/eqcheck/$(1)/job.yaml
+	cd $$$$(realpath $(GRADE_BUILD)/eqcheck/$(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$$$?; grep "Verdict" eqcheck.out; exit $$$$status
 	touch $$@
 endef
