@@ -15,6 +15,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/spare.mk
 include tools/error_source.mk
+include tools/grade.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -43,29 +44,33 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early
+ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early grade-early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. Release 1.3, the default,
-# is release 1.2 with the error source ECO made from the bank's spare cells in
-# metal and vias only. Release 1.2 is release 1.1 with spare cells added to
-# the routed layout of every level. Release 1.1 is release 1.0 with the error
-# index ECO applied to the routed bank. SIGNOFF_RELEASE = 1.0, 1.1 or 1.2 runs
-# that release's configurations on its layouts. SIGNOFF_ARGS = --record writes
-# the figures to runs/signoff.csv.
-SIGNOFF_RELEASE ?= 1.3
+# reads the partitions' reports) and the own checks. Release 1.4, the default,
+# is the 1.1 GHz grade: release 1.3's function laid out again at every level
+# for a 909 ps clock, whose pins and outlines are held to release 1.3's, so
+# 1.3 is built first. Release 1.3 is release 1.2 with the error source ECO
+# made from the bank's spare cells in metal and vias only. Release 1.2 is
+# release 1.1 with spare cells added to the routed layout of every level.
+# Release 1.1 is release 1.0 with the error index ECO applied to the routed
+# bank. SIGNOFF_RELEASE = 1.0 to 1.3 runs that release's configurations on its
+# layouts. SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
+SIGNOFF_RELEASE ?= 1.4
 SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
 signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
 signoff_configs_1.1 := rfu_bank_error_index rfu_frontend rfu_top_error_index
 signoff_configs_1.2 := rfu_bank_spare_cells rfu_frontend_spare_cells rfu_top_spare_cells
 signoff_configs_1.3 := rfu_bank_error_source rfu_frontend_spare_cells rfu_top_error_source
+signoff_configs_1.4 := rfu_bank_1100mhz rfu_frontend_1100mhz rfu_top_1100mhz
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
   pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
-  $(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
-  $(if $(filter 1.2 1.3,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
-  $(if $(filter 1.3,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top)
+  $(if $(filter 1.1 1.2 1.3 1.4,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
+  $(if $(filter 1.2 1.3 1.4,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
+  $(if $(filter 1.3 1.4,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top) \
+  $(if $(filter 1.4,$(SIGNOFF_RELEASE)),grade-layouts)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
@@ -82,11 +87,11 @@ signoff: signoff-inputs
 	  $(MAKE) --no-print-directory eco-start-check > $(SIGNOFF_LOGS)/start-after.log 2>&1 || status=1; \
 	  echo "release 1.0 start after the ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/start-after.log)"; \
 	fi; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.2 ] || [ "$(SIGNOFF_RELEASE)" = 1.3 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" != 1.0 ] && [ "$(SIGNOFF_RELEASE)" != 1.1 ]; then \
 	  $(MAKE) --no-print-directory spare-start-check > $(SIGNOFF_LOGS)/spare-start-after.log 2>&1 || status=1; \
 	  echo "release 1.1 start after the spare cells: $$(tail -n 1 $(SIGNOFF_LOGS)/spare-start-after.log)"; \
 	fi; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.3 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
 	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
 	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
 	  $(MAKE) --no-print-directory error-source-masks > $(SIGNOFF_LOGS)/masks.log 2>&1 || status=1; \
@@ -191,7 +196,8 @@ cell-counts:
 # ECO error_index, release 1.1. The patches in eco/error_index/ are applied
 # to a copy of the released RTL, bench and model, and the patched model then
 # writes every test case of the copy again. Only files whose content changed
-# are replaced, so later stages see no new dates.
+# are replaced, so later stages see no new dates, and each make patches in a
+# temporary folder of its own.
 ECO := error_index
 ECO_DIR := eco/$(ECO)
 ECO_BUILD := build/eco/$(ECO)
@@ -200,14 +206,13 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 .PHONY: eco-src
 eco-src:
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC).new/
-	cp -r tests/cases $(ECO_SRC).new/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	rm -f $(ECO_SRC).new/tests/cases/*.hex
-	python3 -B $(ECO_SRC).new/model/rfu_cases.py --out $(ECO_SRC).new/tests/cases > /dev/null
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC)
+	@copy=$$(mktemp -d $(ECO_BUILD)/src.XXXXXX) && mkdir -p $$copy/tests && \
+	cp -r rtl tb model $$copy/ && cp -r tests/cases $$copy/tests/ && \
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $$copy < $$patch || exit 1; done && \
+	rm -f $$copy/tests/cases/*.hex && \
+	python3 -B $$copy/model/rfu_cases.py --out $$copy/tests/cases > /dev/null && \
+	rsync -rc --delete $$copy/ $(ECO_SRC)/; status=$$?; rm -rf $$copy; exit $$status
 
 # Function checks of the patched copy: bench at both levels, and coverage and
 # mutants by the top's bench
@@ -225,7 +230,8 @@ include tools/eco_sim.mk
 # Error source, release 1.3: bit 29 (lookup) of the error index register. Its
 # patches in eco/error_source/ go on after those of the error index, in a copy
 # of its own, and the patched model then writes every test case of that copy
-# again. Only files whose content changed are replaced.
+# again. Only files whose content changed are replaced, and each make patches
+# in a temporary folder of its own, so that two makes cannot collide.
 ERROR_SOURCE_DIR := eco/error_source
 ERROR_SOURCE_BUILD := build/eco/error_source
 ERROR_SOURCE_SRC := $(ERROR_SOURCE_BUILD)/src
@@ -233,14 +239,13 @@ ERROR_SOURCE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(ERROR_SOURCE_DIR)/*.p
 
 .PHONY: error-source-src
 error-source-src:
-	rm -rf $(ERROR_SOURCE_SRC).new && mkdir -p $(ERROR_SOURCE_SRC).new/tests $(ERROR_SOURCE_SRC)
-	cp -r rtl tb model $(ERROR_SOURCE_SRC).new/
-	cp -r tests/cases $(ERROR_SOURCE_SRC).new/tests/
-	for patch in $(ERROR_SOURCE_PATCHES); do patch -s -p1 -d $(ERROR_SOURCE_SRC).new < $$patch || exit 1; done
-	rm -f $(ERROR_SOURCE_SRC).new/tests/cases/*.hex
-	python3 -B $(ERROR_SOURCE_SRC).new/model/rfu_cases.py --out $(ERROR_SOURCE_SRC).new/tests/cases > /dev/null
-	rsync -rc --delete $(ERROR_SOURCE_SRC).new/ $(ERROR_SOURCE_SRC)/
-	rm -rf $(ERROR_SOURCE_SRC).new
+	@mkdir -p $(ERROR_SOURCE_SRC)
+	@copy=$$(mktemp -d $(ERROR_SOURCE_BUILD)/src.XXXXXX) && mkdir -p $$copy/tests && \
+	cp -r rtl tb model $$copy/ && cp -r tests/cases $$copy/tests/ && \
+	for patch in $(ERROR_SOURCE_PATCHES); do patch -s -p1 -d $$copy < $$patch || exit 1; done && \
+	rm -f $$copy/tests/cases/*.hex && \
+	python3 -B $$copy/model/rfu_cases.py --out $$copy/tests/cases > /dev/null && \
+	rsync -rc --delete $$copy/ $(ERROR_SOURCE_SRC)/; status=$$?; rm -rf $$copy; exit $$status
 
 # Function checks of the copy: bench at both levels, and coverage and mutants
 # by the top's bench. The bank's configuration lists the bank-port runs as

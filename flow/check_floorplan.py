@@ -58,6 +58,10 @@ def check(condition, message):
 def settings(path):
     values = {}
     for line in Path(path).read_text().splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$", line)
+        if included:
+            values.update(settings(Path(path).parent / included.group(1)))
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)$", line)
         if match:
             values[match.group(1)] = match.group(2).strip()

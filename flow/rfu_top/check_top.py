@@ -90,6 +90,10 @@ def read_def(path):
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$", line)
+        if included:
+            settings.update(read_settings(Path(path).parent / included.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()

@@ -23,10 +23,12 @@ FLAT_SESSIONS = [(mode, corner) for mode in MODES for corner in ("slow", "fast")
 # keeps its 1.0 netlist, wiring and SPEF, and only its merged GDS is new.
 # Release 1.2 adds spare cells to every level, and hands off their lists.
 # Release 1.3 wires some of the bank's spares in metal only, and its lists say
-# which spares are used.
+# which spares are used. Release 1.4 is the 1.1 GHz grade, every level laid
+# out again in a folder of its own, with free spares and its own constraints.
 ECO = "build/eco/error_index"
 SPARE = "build/eco/spare_cells"
 SOURCE = "build/eco/error_source"
+GRADE = "build/grade_1100mhz"
 RELEASES = {
     "1.0": {
         "runs": {"rfu_bank": "rfu_bank", "rfu_frontend": "rfu_frontend", "rfu_top": "rfu_top"},
@@ -68,6 +70,19 @@ RELEASES = {
                     "rfu_frontend": f"{SPARE}/rfu_frontend/views/rfu_frontend_typical.lib"},
         "spares": True,
     },
+    "1.4": {
+        "runs": {"rfu_bank": "rfu_bank_1100mhz", "rfu_frontend": "rfu_frontend_1100mhz", "rfu_top": "rfu_top_1100mhz"},
+        "variants": {"rfu_bank": "spare_cells", "rfu_frontend": "spare_cells", "rfu_top": "spare_cells"},
+        "layouts": GRADE,
+        "gds": f"{GRADE}/rfu_top/pnr/results/asap7/rfu_top/spare_cells/6_final.gds",
+        "views": {"rfu_bank": f"{GRADE}/eco/spare_cells/rfu_bank/views",
+                  "rfu_frontend": f"{GRADE}/eco/spare_cells/rfu_frontend/views",
+                  "rfu_top": f"{GRADE}/eco/spare_cells/rfu_top/views"},
+        "typical": {"rfu_bank": f"{GRADE}/eco/spare_cells/rfu_bank/views/rfu_bank_typical.lib",
+                    "rfu_frontend": f"{GRADE}/eco/spare_cells/rfu_frontend/views/rfu_frontend_typical.lib"},
+        "spares": True,
+        "sdc_suffix": "_1100mhz",
+    },
 }
 
 
@@ -79,7 +94,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_state(root, run, level):
+def signoff_state(root, run, level, layouts="build"):
     """Whether the level's whole sign-off run extracted the layout that is here now.
 
     The run's report must name the DEF and GDS of its configuration, and they
@@ -98,7 +113,7 @@ def signoff_state(root, run, level):
         if files.get(key) not in inputs:
             return False, f"the report of {run} does not name its {key.upper()} ({files.get(key)})", verdict
     layout = {name: digest for name, digest in inputs.items()
-              if name in (files["def"], files["gds"]) or name.startswith(f"build/{level}/pnr/")}
+              if name in (files["def"], files["gds"]) or name.startswith(f"{layouts}/{level}/pnr/")}
     for name, digest in layout.items():
         path = root / name
         if not path.is_file():
@@ -113,7 +128,7 @@ def parasitics_source(root, release):
     verdicts = {}
     for level in LEVELS:
         run = RELEASES[release]["runs"][level]
-        current, reason, verdicts[level] = signoff_state(root, run, level)
+        current, reason, verdicts[level] = signoff_state(root, run, level, RELEASES[release].get("layouts", "build"))
         if not current:
             print(f"handoff: release {release} takes the parasitics of the layout flow, since for {level} {reason}",
                   file=sys.stderr)
@@ -159,7 +174,8 @@ def collect(args):
     flat = Path(args.flat)
     release = RELEASES[args.release]
     runs = release["runs"]
-    results = {level: build / level / "pnr" / "results" / "asap7" / level / release["variants"][level]
+    layouts = root / release.get("layouts", "build")
+    results = {level: layouts / level / "pnr" / "results" / "asap7" / level / release["variants"][level]
                for level in LEVELS}
     views = {level: root / release["views"][level] for level in LEVELS}
     files = []
@@ -199,7 +215,8 @@ def collect(args):
     # Constraints and port budgets
     for level in LEVELS:
         for mode in MODES:
-            add(f"sdc/{level}.{mode}.sdc", level, "constraints", root / "constraints" / f"{level}.{mode}.sdc")
+            suffix = release.get("sdc_suffix", "")
+            add(f"sdc/{level}.{mode}.sdc", level, "constraints", root / "constraints" / f"{level}{suffix}.{mode}.sdc")
     add("sdc/port_budgets.csv", "rfu_bank rfu_frontend", "port budgets from the SDC", args.budgets)
 
     # Flat timing, which must have read the parasitics handed off
@@ -211,7 +228,7 @@ def collect(args):
         for level in LEVELS:
             if spef[level][corner].resolve() not in read:
                 sys.exit(f"handoff: flat timing {mode} {corner} did not read {spef[level][corner]}")
-        slacks = re.search(r"setup slack (\S+) ps, worst hold slack (\S+) ps: (PASS|FAIL)", lines[-1] if lines else "")
+        slacks = re.search(r"setup slack (\S+) ps, worst hold slack (\S+) ps.*: (PASS|FAIL)$", lines[-1] if lines else "")
         if slacks:
             run = "flat timing {2} (setup {0} ps and hold {1} ps)".format(*slacks.groups())
         else:

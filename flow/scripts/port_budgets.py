@@ -75,6 +75,8 @@ def budgets(path):
     """Rows of one partition SDC, with port groups in the order they are set."""
     name = Path(path).name
     level, mode = name.split(".")[:2]
+    # A speed grade's files carry its name (rfu_bank_1100mhz)
+    level = re.sub(r"_\d+mhz$", "", level)
     variables = {}
     period = uncertainty = ""
     drive_cell = load = ""
