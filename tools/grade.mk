@@ -11,7 +11,7 @@ GRADE_HOME := build/grade_$(GRADE_NAME)
 grade_make = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME)
 
 .PHONY: grade-synth grade-partitions grade-top grade-layouts grade-early grade-check-floorplan \
-  grade-equiv grade-equiv-final
+  grade-check-partitions grade-equiv
 
 grade-synth: error-source-src
 	$(grade_make) synth
@@ -30,6 +30,10 @@ grade-check-floorplan: grade-synth
 grade-early: grade-check-floorplan
 	signoff run signoff/rfu_bank_$(GRADE_NAME).toml --early $(GRADE_HOME)/rfu_bank/placed.def \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/rfu_bank_$(GRADE_NAME).early
+
+# Floorplan and scan targets of both partitions of the grade, for make signoff
+grade-check-partitions: grade-synth
+	$(grade_make) pnr-rfu_bank-check pnr-rfu_frontend-check
 
 # Equivalence of the grade's synthesized netlists with the 1.3 copy
 grade-equiv: grade-synth
