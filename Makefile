@@ -91,6 +91,10 @@ signoff: signoff-inputs
 	  $(MAKE) --no-print-directory spare-start-check > $(SIGNOFF_LOGS)/spare-start-after.log 2>&1 || status=1; \
 	  echo "release 1.1 start after the spare cells: $$(tail -n 1 $(SIGNOFF_LOGS)/spare-start-after.log)"; \
 	fi; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
+	  $(MAKE) --no-print-directory grade-check-partitions > $(SIGNOFF_LOGS)/partition-floorplans.log 2>&1 || status=1; \
+	  echo "floorplan and scan targets of the grade's partitions: $$(tail -n 1 $(SIGNOFF_LOGS)/partition-floorplans.log)"; \
+	fi; \
 	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
 	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
 	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
@@ -186,6 +190,17 @@ images: pnr-rfu_bank-final pnr-rfu_frontend-final pnr-rfu_top-image
 	  convert $(PNR_BUILD)/$$level/pnr/layout_final.png -resize 480x480 doc/layout_$${level#rfu_}.png || exit 1; \
 	done
 	cp $(PNR_BUILD)/rfu_top/pnr/layout.png doc/layout_top.png
+
+# Picture of the 1.1 GHz grade's routed top with its partitions, after make
+# grade-layouts
+GRADE_TOP_DEF := $(GRADE_HOME)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+.PHONY: grade-image
+grade-image:
+	test -s $(GRADE_TOP_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(GRADE_TOP_DEF) IMAGE=$(GRADE_HOME)/layout_top.png \
+	  PARTITION_LEFS="$(foreach level,rfu_frontend rfu_bank,$(abspath $(GRADE_HOME))/eco/spare_cells/$(level)/views/$(level).lef)" \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui flow/rfu_top/layout_image.tcl > $(GRADE_HOME)/layout_top.log 2>&1
+	convert $(GRADE_HOME)/layout_top.png -resize 480x480 doc/layout_top_1100mhz.png
 
 # Placed cells of each level and of the whole unit, from the sign-off runs'
 # DEFs of the release

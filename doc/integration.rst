@@ -590,3 +590,46 @@ end and the top of release 1.3, every own check passed on the 1.3 layouts,
 and nothing is open. The "Release 1.3" run record gives the verdicts, the
 hand-off and what was not run. Where that record and these notes differ, the
 record holds.
+
+Release 1.4: the 1.1 GHz grade
+------------------------------
+
+Release 1.4 is the same unit for the chip's faster bin: the function of
+release 1.3 laid out again at every level for a 909 ps clock, at SS, 0.63 V,
+100 C. It drops in where the 1.0 GHz part sits:
+
+- The outline, the pins (name, layer, shape and place), the port sides and
+  the monitor keep-out are those of release 1.3. Sign-off's frozen check
+  holds each level's ports, pins, pin order and outline to 1.3's final DEF,
+  and the partitions' LEF files equal 1.3's in outline and pins.
+- The chip's side of every port keeps the budgets of the table under Port
+  budgets: 400 ps at the descriptor and 500 ps at the result, 2,000 ps in
+  shift. Inside, the top keeps 120 ps for the descriptor's port buffers and
+  the front end 359 ps.
+- Latency stays 16 cycles on every bank, one descriptor and four lookups a
+  cycle, so the block takes 1.1 G descriptors a second.
+- Every level has new base layers, netlists, SPEF and views, and the spare
+  clusters were placed again by the rule of release 1.2, every spare free
+  (31 in each bank, 15 in the front end, 14 at the top).
+- Bit 29 of the bank's error index register is a register of the synthesized
+  netlist, no longer a spare flop, so the scan chains differ from 1.3's:
+
+==============  =====================================  =====  ===========
+Top chains      Cells from                             Cells  Output
+==============  =====================================  =====  ===========
+0, 1            the top's corridor                     1,169  inverted
+2 to 5          ``u_frontend`` chains 0 to 3           376    as shifted in
+6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,703  inverted
+7, 9, 11, 13    chain 1 of ``u_bank0`` to ``u_bank3``  1,704  as shifted in
+==============  =====================================  =====  ===========
+
+The tick prescaler and the drain intervals count cycles, so the same
+software settings give idle times 9.1% shorter than on the 1.0 GHz part.
+Software that wants the same times scales each drain interval by 1.1
+(interface specification, Ticks and epochs).
+
+``make handoff`` writes the views of release 1.4 to ``build/handoff/1.4``,
+with the 909 ps SDC files of every level, and ``OWN_RELEASE=1.3`` still
+writes the 1.0 GHz part's. Both parts build from one checkout: ``make
+signoff`` signs off release 1.4 and ``make signoff SIGNOFF_RELEASE=1.3`` the
+1.0 GHz part.

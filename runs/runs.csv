@@ -52,3 +52,15 @@ error-source-1,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,6085
 release-1.3,rfu_bank,signoff,0.0326,0,0.0098,not reported (incremental),0,4714,"make signoff --release from a clean checkout of 70e6e65: rfu_bank_error_source SIGNOFF PASS; frozen 0 added, moved, removed or resized, 18 rerouted; masks V1 to V5 and M2 to M6 only"
 release-1.3,rfu_frontend,signoff,0.0683,0,0.0097,not reported (incremental),0,7130,"make signoff --release from a clean checkout of 70e6e65: rfu_frontend_spare_cells (the 1.2 front end) SIGNOFF PASS"
 release-1.3,rfu_top,signoff,0.1239,0,0.0093,not reported (incremental),0,60855,"make signoff --release from a clean checkout of 70e6e65: rfu_top_error_source SIGNOFF PASS, nothing rerouted; own checks PASS on the 1.3 layouts; 1.0, 1.1 and 1.2 hashes equal before and after"
+grade-1,rfu_bank,signoff,0.0102,0,0.0100,,0,4642,"1.1 GHz grade, unchanged flow at 909 ps, six threads: every check but the record passed; worst B1 to B2 injection mask path; flow's worst 400 endpoints but one on scan_en"
+grade-1,rfu_frontend,signoff,0.0486,0,0.0049,,0,7088,"1.1 GHz grade, unchanged flow with the new descriptor budget: every check but the record passed; hold +4.9 ps at desc_valid"
+grade-1,rfu_top,grt,,,,41% of the die over capacity,,46554,"global-route design repair added 12,917 buffers against crosstalk on nets into and over the partitions; GRT-0232"
+grade-1,rfu_top,signoff,0.0609,0,0.0107,,,46625,"design repair left out of the global-route step, timing repair before detailed routing: timing and IR passed, frozen failed on 282 moved result pins; stopped before DRC and mutants"
+grade-2,rfu_bank,final,-0.0030,,0.0098,,,4673,"scratch, three threads: setup margin 20 ps alone; flow's worst scan_en to the member table's write enable"
+grade-2,rfu_bank,final,0.0760,,0.0108,,,4619,"scratch, four threads: setup margin 20 ps and scan_en with the clock in the flow constraints"
+grade-2,rfu_bank,signoff,0.1051,0,0.0098,,0,,"in place after synthesis again: timing of the whole sign-off run; stopped after it"
+grade-2,rfu_frontend,signoff,0.0572,0,0.0123,,0,,"in place, hold margin 20 ps: timing of the whole sign-off run; stopped after it"
+grade-2,rfu_top,final,-0.0339,,0.0096,,,46665,"pins kept from 1.3: flow's worst scan_out[2] behind the front end's scan_out[0] (review G-3)"
+grade-3,rfu_bank,signoff,0.0612,0,0.0106,4 tracks,0,4626,"scan ports budgeted from the chip's pins, scan_en free in shift: every check but the record passed; then signoff --record: SIGNOFF PASS"
+grade-3,rfu_frontend,signoff,0.0595,0,0.0100,67 tracks,0,7092,"as the bank: every check but the record passed; then signoff --record: SIGNOFF PASS"
+grade-3,rfu_top,signoff,0.0423,0,0.0107,12 tracks,0,46650,"every check but the record and the partitions' verdicts passed; IR 1.72% VDD, 0.87% VSS, 262.6 mW; frozen ports, pins and outline equal to 1.3"
