@@ -15,6 +15,22 @@ rfu_bank,setup_slack_ns,0.032547
 rfu_bank,synth_cells,17491
 rfu_bank,timed_endpoints,14966
 rfu_bank,wire_length_um,100927
+rfu_bank_1100mhz,bench_descriptors_per_cycle,1
+rfu_bank_1100mhz,bench_latency_cycles,16
+rfu_bank_1100mhz,bench_latency_spread_cycles,0
+rfu_bank_1100mhz,bench_lookups_per_cycle,4
+rfu_bank_1100mhz,cell_area_um2,2815.59
+rfu_bank_1100mhz,core_area_um2,7646.04
+rfu_bank_1100mhz,die_area_um2,8037.6
+rfu_bank_1100mhz,excepted_endpoints,0
+rfu_bank_1100mhz,exceptions,1
+rfu_bank_1100mhz,hold_slack_ns,0.010578
+rfu_bank_1100mhz,period_ns,0.909
+rfu_bank_1100mhz,power_mw,56.0692
+rfu_bank_1100mhz,setup_slack_ns,0.061191
+rfu_bank_1100mhz,synth_cells,16855
+rfu_bank_1100mhz,timed_endpoints,18480
+rfu_bank_1100mhz,wire_length_um,102815
 rfu_bank_error_index,bench_descriptors_per_cycle,1
 rfu_bank_error_index,bench_latency_cycles,16
 rfu_bank_error_index,bench_latency_spread_cycles,0
@@ -79,6 +95,22 @@ rfu_frontend,setup_slack_ns,0.068488
 rfu_frontend,synth_cells,6204
 rfu_frontend,timed_endpoints,7618
 rfu_frontend,wire_length_um,129334
+rfu_frontend_1100mhz,bench_descriptors_per_cycle,1
+rfu_frontend_1100mhz,bench_latency_cycles,16
+rfu_frontend_1100mhz,bench_latency_spread_cycles,0
+rfu_frontend_1100mhz,bench_lookups_per_cycle,4
+rfu_frontend_1100mhz,cell_area_um2,1417.6
+rfu_frontend_1100mhz,core_area_um2,12561.5
+rfu_frontend_1100mhz,die_area_um2,13127.2
+rfu_frontend_1100mhz,excepted_endpoints,0
+rfu_frontend_1100mhz,exceptions,1
+rfu_frontend_1100mhz,hold_slack_ns,0.010021
+rfu_frontend_1100mhz,period_ns,0.909
+rfu_frontend_1100mhz,power_mw,32.6257
+rfu_frontend_1100mhz,setup_slack_ns,0.059548
+rfu_frontend_1100mhz,synth_cells,6264
+rfu_frontend_1100mhz,timed_endpoints,9136
+rfu_frontend_1100mhz,wire_length_um,130813
 rfu_frontend_spare_cells,bench_descriptors_per_cycle,1
 rfu_frontend_spare_cells,bench_latency_cycles,16
 rfu_frontend_spare_cells,bench_latency_spread_cycles,0
@@ -111,6 +143,22 @@ rfu_top,setup_slack_ns,0.123814
 rfu_top,synth_cells,5410
 rfu_top,timed_endpoints,11168
 rfu_top,wire_length_um,112990
+rfu_top_1100mhz,bench_descriptors_per_cycle,1
+rfu_top_1100mhz,bench_latency_cycles,16
+rfu_top_1100mhz,bench_latency_spread_cycles,0
+rfu_top_1100mhz,bench_lookups_per_cycle,4
+rfu_top_1100mhz,cell_area_um2,1319.64
+rfu_top_1100mhz,core_area_um2,59772
+rfu_top_1100mhz,die_area_um2,60855
+rfu_top_1100mhz,excepted_endpoints,0
+rfu_top_1100mhz,exceptions,1
+rfu_top_1100mhz,hold_slack_ns,0.010672
+rfu_top_1100mhz,period_ns,0.909
+rfu_top_1100mhz,power_mw,262.599
+rfu_top_1100mhz,setup_slack_ns,0.042348
+rfu_top_1100mhz,synth_cells,5412
+rfu_top_1100mhz,timed_endpoints,13521
+rfu_top_1100mhz,wire_length_um,102710
 rfu_top_error_index,bench_descriptors_per_cycle,1
 rfu_top_error_index,bench_latency_cycles,16
 rfu_top_error_index,bench_latency_spread_cycles,0
