@@ -1173,9 +1173,9 @@ What changes and what stays
 ======================  ==========================================================
 Item                    In the 1.1 GHz grade
 ======================  ==========================================================
-Clock                   909 ps in ``func``; ``shift`` stays at 10 ns, so the
-                        shift constraints are those of the 1.0 GHz part.
-                        Uncertainty stays 30 ps (setup) and 8 ps (hold).
+Clock                   909 ps in ``func``; ``shift`` stays at 10 ns with the
+                        1.0 GHz part's budgets. Uncertainty stays 30 ps
+                        (setup) and 8 ps (hold).
 Port delays             400 ps at the descriptor and 500 ps at the result, as
                         before, since both lie outside the unit. The top's
                         share of the result path shrinks by 91 ps. Of the
@@ -1251,7 +1251,8 @@ Worst paths of the first run
 
 The first run (grade-1) took each level through the unchanged flow at 909 ps,
 with scan flops, clock gates, OCV and uncertainty in, and signed off the
-partitions. Its worst paths fall into five causes:
+partitions. Its worst paths and misses fall into seven causes, the last two
+found by the top's first sign-off and by the review:
 
 =====  ==========================================  ========================  ==========================
 Cause  Paths                                       First run                 Fix

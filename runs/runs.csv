@@ -64,3 +64,6 @@ grade-2,rfu_top,final,-0.0339,,0.0096,,,46665,"pins kept from 1.3: flow's worst 
 grade-3,rfu_bank,signoff,0.0612,0,0.0106,4 tracks,0,4626,"scan ports budgeted from the chip's pins, scan_en free in shift: every check but the record passed; then signoff --record: SIGNOFF PASS"
 grade-3,rfu_frontend,signoff,0.0595,0,0.0100,67 tracks,0,7092,"as the bank: every check but the record passed; then signoff --record: SIGNOFF PASS"
 grade-3,rfu_top,signoff,0.0423,0,0.0107,12 tracks,0,46650,"every check but the record and the partitions' verdicts passed; IR 1.72% VDD, 0.87% VSS, 262.6 mW; frozen ports, pins and outline equal to 1.3"
+release-1.4,rfu_bank,signoff,0.0612,0,0.0106,4 tracks,0,4626,"make signoff --release from a clean checkout of d69a699: rfu_bank_1100mhz SIGNOFF PASS; DEFs equal to run grade-3's"
+release-1.4,rfu_frontend,signoff,0.0595,0,0.0100,67 tracks,0,7092,"make signoff --release from a clean checkout of d69a699: rfu_frontend_1100mhz SIGNOFF PASS"
+release-1.4,rfu_top,signoff,0.0423,0,0.0107,12 tracks,0,46650,"make signoff --release from a clean checkout of d69a699: rfu_top_1100mhz SIGNOFF PASS; own checks PASS; 1.0 to 1.2 hashes equal; hand-off of 40 files"
