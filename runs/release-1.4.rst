@@ -131,3 +131,22 @@ OWN_RELEASE=1.3`` in that clone stopped, because without the 1.3 sign-off
 runs it falls back to the flow's parasitics and the 1.3 top's variant holds
 no SPEF of its own; it serves after ``make signoff SIGNOFF_RELEASE=1.3``, as
 in run release-1.3.
+
+The 1.0 GHz part after this release
+-----------------------------------
+
+In the work tree, with the release's tools, ``make signoff
+SIGNOFF_RELEASE=1.3 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` rebuilt release
+1.3 with every hash equal and passed
+(``runs/excerpts/release-1.3.work-tree-1.4.summary.txt``):
+``rfu_bank_error_source`` 30 passed, ``rfu_frontend_spare_cells`` 30 and
+``rfu_top_error_source`` 31 (the lock check passes there), own checks PASS,
+with the 1.3 slews reported and not judged, and the bank's masks metal and
+vias only. ``make handoff OWN_RELEASE=1.3`` then wrote its 40 files. The
+configurations of releases 1.0 to 1.2 run by name on those layouts gave
+SIGNOFF PASS each: ``rfu_bank`` (29 passed), ``rfu_frontend`` (29),
+``rfu_top`` (30), ``rfu_bank_error_index`` (30), ``rfu_top_error_index``
+(31), ``rfu_bank_spare_cells`` (30) and ``rfu_top_spare_cells`` (31).
+``.ci/run`` passed on a clean clone of 8c99390 with an empty HOME in 942 s,
+beside these runs.
+
