@@ -1390,3 +1390,232 @@ spare distance             14.96, 15.01, 24.62 um               20, 20, 30 um at
 A level still short after three well-founded attempts, each at its cause,
 stays in ``signoff/pending`` with its best figure, and the rest of the release
 goes on.
+
+Release 1.5: SRAM clock gating
+------------------------------
+
+Power is the largest open figure of the unit. The chip's four copies draw
+about 0.96 W at 1.0 GHz and 1.05 W at 1.1 GHz, and almost all of it is macro
+power. Each SRAM model charges its clock pin 1.345 pJ on every rising and
+every falling edge, whether the macro is accessed or not, and in releases 1.0
+to 1.4 every SRAM clock pin is driven straight from the clock tree. In the
+sustained workload a bank reads one of its four register files and writes
+one back each cycle, and the member table is read once, so 6 of the bank's 9
+SRAM clock pins toggle for nothing. The front end reads one of its four list
+memories, so 3 of its 4 clock pins toggle for nothing. Release 1.5 gates
+each SRAM clock pin by exactly the enable of its own macro, in both parts:
+the 1.0 GHz part, which was release 1.3, and the 1.1 GHz grade, which was
+release 1.4.
+
+Power before the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report at TT on the sustained workload, with the activity of
+the final netlists' simulation. Macro power holds the specification's
+full-rate figure (``power.macro_mw``, which sign-off adds to each macro and no
+design change moves), the internal power of the SRAM clock pins, the macros'
+leakage and their small switching power. The top's macro power is the power
+of its partitions.
+
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+Group (mW)                  Bank, 1.3       Front end, 1.3  Top, 1.3        Bank, 1.4       Front end, 1.4  Top, 1.4
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+clock                       0.94            0.81            1.07            1.08            0.89            1.20
+sequential                  1.43            2.30            2.91            1.61            2.54            3.23
+combinational               0.74            3.24            1.71            0.80            3.56            1.27
+macro, full-rate figure     23.00           12.00           (partitions)    25.30           13.20           (partitions)
+macro, SRAM clock pins      24.22           10.77           (partitions)    26.61           11.84           (partitions)
+macro, leakage and wires    0.66            0.60            (partitions)    0.67            0.60            (partitions)
+macro, total                47.88           23.37           233.66          52.58           25.63           256.90
+total                       50.99           29.71           239.35          56.07           32.63           262.60
+of it leakage (all cells)   0.66            0.52            0.01            0.66            0.52            0.00
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+
+By macro, each register file's two clock pins draw 5.38 mW at 1.0 GHz and
+5.92 mW at 1.1 GHz, the member table's one pin 2.69 and 2.96 mW, and each list
+memory's pin 2.69 and 2.96 mW. The same figure on every copy shows that the
+clock pin, not the access, sets it: in the 1.3 bank, register files 1 and 3
+have no switching power at all in the workload window and still draw
+5.38 mW each.
+
+What gating saves, and the goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one gate a pin, each pin toggles only in the cycles of its macro's
+accesses. A bank then clocks one read pin, one write pin and the member
+table each cycle, 3 pin-equivalents where it clocks 9 now, and the front end
+clocks 1 where it clocks 4. The saving is 6 and 3 pins (16.1 and 8.1 mW at
+1.0 GHz, 17.8 and 8.9 mW at 1.1 GHz). The gates themselves add about 0.1 mW
+a level (the clock pins of 9 or 4 gates, which toggle every cycle, and their
+short output nets). What stays is the full-rate figure, the macros' leakage,
+the pins that the workload does use and all the logic.
+
+The goals, written before the first layout, leave about 5% over the
+estimate for the activity of the layouts' own netlists:
+
+==========  ====================  ===============  ===============  ====================  ===============  ===============
+Level       1.0 GHz, 1.3          estimate         goal             1.1 GHz, 1.4          estimate         goal
+==========  ====================  ===============  ===============  ====================  ===============  ===============
+Bank        51.0 mW               35.0 mW          37 mW at most    56.1 mW               38.4 mW          40.5 mW at most
+Front end   29.7 mW               21.7 mW          23 mW at most    32.6 mW               23.8 mW          25 mW at most
+Top         239.3 mW              167.4 mW         176 mW at most   262.6 mW              183.3 mW         193 mW at most
+==========  ====================  ===============  ===============  ====================  ===============  ===============
+
+The top's estimate is four banks, the front end and the top's own 5.7 mW.
+The IR drop falls with the power, and its limits stay as they are (1.0% in a
+partition, 2.0% at the top, 3% in sum).
+
+The gates
+~~~~~~~~~
+
+Every SRAM clock pin gets a gate of its own, inside the memory wrappers and
+through the clock gate wrapper (``rfu_clock_gate``, the kit's integrated
+clock gate with its test enable on ``scan_en``):
+
+======================  ===========================  =====  ==========================================
+Wrapper                 Pin                          Gates  Opened by
+======================  ===========================  =====  ==========================================
+``rfu_bucket_ram``      ``rclk`` of each register    4      that macro's read select (read enable,
+                        file                                row bits of the macro, ``scan_en`` low)
+``rfu_bucket_ram``      ``wclk`` of each register    4      that macro's write select
+                        file
+``rfu_member_ram``      ``clk``                      1      the chip enable
+``rfu_list_ram``        ``clk`` of each list memory  4      that macro's chip enable
+======================  ===========================  =====  ==========================================
+
+Each gate is opened by exactly the signal that the macro already takes as its
+enable, so no access can lose its edge: the macro sees the same enable at the
+same edge as before, and the edge is passed whenever that enable is high. The
+list memories share one write enable, and a list memory writes only with its
+own chip enable, so the chip enable alone opens its gate. The member table's
+write enable is never high without its chip enable. The gate's latch takes
+the enable while the clock is low and holds it while the clock is high, so a
+change of the enable after the rising edge cannot cut or add a pulse.
+
+In scan shift ``scan_en`` is high, the wrappers hold every macro enable low,
+and the gate's test enable opens it. The SRAMs then see their clock with
+their enables low, which is what they saw in releases 1.0 to 1.4, so shift
+never touches an array, and every SRAM pin keeps a clock in both sign-off
+modes. With the test enable tied low the gated clocks would stop in shift,
+which saves a little shift power, but the SRAM pins would be unclocked in
+``shift`` and the gates would differ from every other gate of the design.
+When ``scan_en`` falls for a capture or at the end of a test, the first edge
+after it already follows the enables.
+
+After reset the enables come from registers that reset clears, so every gate
+is closed until the first access, which opens its gate in the cycle before
+its edge like any other access.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is launched by the registers at the clock edge before the
+access and must be set up at the gate's latch before the access's edge. In
+releases 1.3 and 1.4 the tree builder put the SRAM clock pins on a shallower
+tree than the registers: at SS the bank's SRAM clock pins arrive at 149 to
+160 ps in 1.3 (168 to 173 ps in 1.4), where the registers that read them are
+clocked at 252 ps (239 ps), and the list memories at 142 to 150 ps against
+216 ps. A gate is a standard cell, so the tree builder treats its clock pin
+as a sink of the register tree, balanced with the registers, and the SRAM
+behind it is clocked one gate delay (about 25 ps at SS) later. The enable's
+budget is then that of a register-to-register path less the gate's setup
+time:
+
+=======================  ===============  ===============
+At SS, func              1,000 ps         909 ps
+=======================  ===============  ===============
+cycle less uncertainty   970 ps           879 ps
+launch clock to Q        about 55 ps      about 55 ps
+gate setup               about 30 ps      about 30 ps
+left for the enable      about 885 ps     about 795 ps
+=======================  ===============  ===============
+
+The enables are two or three gates after a register (a valid bit, an
+operation decode and a compare of two row bits), so they keep several
+hundred picoseconds. Hold at FF is no risk for them: the gate's clock pin
+sits at the registers' level and the enable leaves a register.
+
+The SRAMs lose their early clock, about 90 to 120 ps with the gate's delay.
+That shortens the SRAM read paths and lengthens the paths into the SRAM
+pins. From the 1.4 sign-off layouts, the worst read path, a bucket memory
+through the SEC-DED decode into B2, has +170 ps at 909 ps (+276 ps in 1.3
+at 1,000 ps), so it keeps about +50 to +80 ps at 909 ps; the list memories'
+read paths have +488 ps. The paths into the SRAM pins, whose setup had +84
+to +417 ps in 1.3, gain the same amount, and their hold at FF loses it: the
+hold buffers at the SRAM inputs (DR-9) grow, and the flow's hold margin
+stays. If the bucket read path is short in the first layout, its read gates
+are clocked early by a script after the tree (their clock pins moved up the
+tree to a branch whose arrival matches the 1.4 SRAMs'), and the other gates
+stay balanced. The clock-pin slew limit of 60 ps holds for the gates and the
+SRAM pins behind them at every corner and mode, and the own flat timing
+reads it.
+
+Each gate drives one SRAM clock pin. The global placer puts it near that pin,
+since its output net has that one load, and the placed check reports the
+distance from each gate to its pin: 10 um at most, so that the gated net
+stays short and its slew low.
+
+Evidence that the function is unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The locked benches pass unchanged on the patched copy, on RTL (sign-off's
+  bench runs of both parts, the bank's extra benches, and every run in the
+  four-state simulator) and on the final netlists (sign-off's gate runs and
+  the workload log).
+- The wrapper patch asserts, for each macro, that its gated clock passed the
+  edge of every cycle in which that macro's enable (or the member table's
+  write enable) was high. The assertions sample at the falling edge, when a
+  passed pulse is still high. They are live in every run of the four-state
+  simulator; sign-off builds its Verilator bench without assertions, so there
+  they are not evaluated. A copy whose read gate misses the reads that meet a
+  write-back to the same register file (``tests/cases/sram_gating_missed_access.patch``)
+  must fail them, and ``make sram-gating-assert-check`` shows it.
+- An equivalence proof of the patched copy's netlists against the 1.3 copy
+  compares every register and every macro pin. The macro clock pins are the
+  one difference: the equivalence tool reads the library's clock gates as
+  enables of the clock they gate, so that a macro clocked through a gate opened
+  by its enable is compared with the same macro clocked by ``clk`` and that
+  enable. A pass under that reading says nothing of the gates' pulses, which
+  the assertions and sign-off's timing cover.
+
+What stays
+~~~~~~~~~~
+
+Outlines, pins, port sides and the keep-out; macro places (no report asks
+for a move); the power grid; the clock tree's structure and settings, with
+the gates as its only new sinks; scan chains and ports; latency 16 on every
+bank; one descriptor and four lookups a cycle; the 1.1 GHz grade's settings;
+free spare clusters by the 1.2 rule, every spare free. Sign-off's frozen check
+holds each level's ports, pins, pin order and outline to release 1.3's final
+DEF, and the partitions' LEFs are compared with 1.3's.
+
+The 1.0 GHz part of 1.5 gets constraints of its own (``constraints/*_sram_gating.*.sdc``),
+those of 1.3 but for ``scan_en``: its shift mode leaves ``scan_en`` free, as
+the grade's does, so that the paths from ``scan_en`` into scan enables,
+clock gates (the new ones too) and SRAM enables are timed at 10 ns, and the
+partitions' flow takes it to arrive with the clock (release 1.4, cause A).
+The constraints of releases 1.0 to 1.4 stay as released.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The sources are the 1.3 copy with ``eco/sram_gating/rtl.patch`` applied after
+the 1.1 and 1.3 patches (``make sram-gating-src``). The patch changes the
+three memory wrappers only. Both parts are laid out again from it at every
+level, each as a setting of the same flow: ``GRADE=sram_gating`` for the
+1.0 GHz part and ``GRADE=1100mhz_sram_gating`` for the grade, into build
+folders of their own, so that releases 1.3, 1.4 and 1.5 build from one
+checkout. Their sign-off configurations are ``rfu_{bank,frontend,top}_sram_gating``
+(with the 1.0 GHz limits) and ``rfu_{bank,frontend,top}_1100mhz_sram_gating``
+(with the grade's).
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every locked limit of each part, the power goals above, and against the
+release before (1.3 for the 1.0 GHz part, 1.4 for the grade): worst setup at
+SS at least +15 ps in a partition and +20 ps at the top, hold at FF at least
++8 ps, SLVT at most 15% of cells, placed cells within 2% of the release
+before plus the gates, and every gate within 10 um of its SRAM clock pin. A
+level still short after three well-founded attempts, each at its cause,
+stays in ``signoff/pending`` with its best figure.
