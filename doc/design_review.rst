@@ -601,3 +601,94 @@ SLVT scan flops in the grade's bank, 62 and 8 in 1.3). Flat timing takes the
 mean arrival over all the chip's registers as the reference, about 21 ps
 later than the top's own at SS, so flat reads outputs more kindly and input
 hold more harshly than the top alone.
+
+Release 1.5: SRAM clock gating
+------------------------------
+
+The plan for release 1.5 (plan, Release 1.5: SRAM clock gating) was reviewed
+before the flow changes, with the patched wrappers, by working the named cases
+through the RTL in the four-state simulator (every top run, the bank-port
+runs, a two-state random start and copies with broken gates), through the
+kit's Liberty, through timing runs on the 1.3 and 1.4 sign-off layouts with
+the SRAM clock pins moved, and through one run of the tree builder on a gate
+that drives a register file. Cases worked and found sound: a read and a
+write-back to one register file in one cycle, on the same row (the read is
+forwarded) and on different rows (399 such cycles on bank 0 in the workload);
+hits 1 to 5 cycles apart; configuration writes and read-backs of a list
+memory, the member table and a bucket; error injection and the error index's
+capture; the first access after reset; scan shift, in which every SRAM is
+clocked with its enables low; the gate's enable hold at FF (over +100 ps);
+glitches, which the gate's latch rules out; hold at the SRAM inputs at FF
+(70 to 220 more hold buffers a level estimated); the power of the gates (0.1
+mW a level at most); and IR drop, which falls with the power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The plan put each gate's clock pin at the registers' level with its
+       SRAM one gate delay later. The tree builder puts a BUFx12 under every
+       gate (ICG 36.8 ps and buffer 50.9 ps at SS in a trial), so the gate
+       leads its SRAM pin by about 88 ps, and the plan's fallback (moving a
+       read gate to the 1.4 SRAM branch, 170 ps) would put the SRAM back at
+       the registers' median (258 ps against 256 ps). With the SRAM pins at
+       the median the grade's bucket read path falls from +170.2 to +43.6 ps
+       at 909 ps.
+     - medium
+     - The plan describes the gate and its buffer, drops the fallback, and
+       takes the SRAM arrivals from the first layout. The gate check allows
+       clock buffers that serve one SRAM pin alone.
+     - Run sram-gating-1 (clock arrivals at each gate, buffer and SRAM pin);
+       sign-off setup into B2 at 909 ps
+   * - S-2
+     - The enable budget used FF figures at SS (55 ps clock to output and
+       30 ps gate setup, where SS gives 112 and 64 to 71 ps) and left out the
+       gate's early clock. The list memories' enable runs through the
+       high-fanout ``f0_active`` and had +153 ps at its ``ce_in`` in 1.4.
+     - minor
+     - Budget table corrected at SS, with the gate's lead on the registers.
+     - Sign-off setup at every gate's enable in ``func`` at SS, at 1,000 and
+       909 ps
+   * - S-3
+     - The power goals assumed one read, one write and one member read every
+       cycle. Sign-off's activity covers the whole workload run with its
+       prologue, where the gated pins add up to 1.79 pin-equivalents in a bank
+       and 0.58 in the front end, so the goals sat 11 to 17% over the
+       estimate, and a bank could waste about two SRAM pins and still meet
+       its goal.
+     - minor
+     - Estimates from the enables' duties (31.7, 20.6 and 153.0 mW at
+       1.0 GHz, 34.8, 22.6 and 167.6 mW at 1.1 GHz) and goals about 5% over
+       them.
+     - Sign-off power at TT at every level, with each macro's power in run
+       release-1.5
+   * - S-4
+     - The equivalence put each gate's enable on its SRAM's enable pin before
+       the proof, so a netlist with a register file's ``ren_in`` tied to 0
+       gave the same proof input and passed, and 13 pins a part went
+       uncompared.
+     - minor
+     - The netlist copy is refused unless the gate's enable and the SRAM's
+       enable pin are one net, and only the clock pin is moved. The tied
+       copy now stops the proof.
+     - ``make sram-gating-equiv-1.3`` and ``sram-gating-equiv-bad``
+   * - S-5
+     - The assertion checked only that an enabled edge passes. A copy whose
+       write gates open on every bucket write passed the forwarding,
+       workload and random cases. The select was sampled at the falling
+       edge, when the bench changes ``scan_en``, and the plan said the
+       assertions are live in netlist runs, which have no wrappers.
+     - minor
+     - Each gate has a passed and a blocked check, both sampled at the rising
+       edge and judged at the next falling edge. The open-gate copy joins the
+       missed-access copy as a bad input. The plan says where the assertions
+       are live. No case has an access in the cycle in which ``scan_en``
+       falls, and the bench stays locked, so that edge is left to the gate's
+       design and to the timing of ``scan_en`` in ``shift``.
+     - ``make sram-gating-assert-check``; ``make sram-gating-sim``

@@ -1442,28 +1442,42 @@ What gating saves, and the goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With one gate a pin, each pin toggles only in the cycles of its macro's
-accesses. A bank then clocks one read pin, one write pin and the member
-table each cycle, 3 pin-equivalents where it clocks 9 now, and the front end
-clocks 1 where it clocks 4. The saving is 6 and 3 pins (16.1 and 8.1 mW at
-1.0 GHz, 17.8 and 8.9 mW at 1.1 GHz). The gates themselves add about 0.1 mW
-a level (the clock pins of 9 or 4 gates, which toggle every cycle, and their
-short output nets). What stays is the full-rate figure, the macros' leakage,
-the pins that the workload does use and all the logic.
+accesses. Sign-off takes its activity from the whole workload run (1,762
+cycles with its configuration prologue), not from the sustained part alone,
+so the savings follow from the enables' duty in that run, read from the
+activity of the 1.3 and 1.4 sign-off runs:
+
+============================  ========================================  ====================
+Pin                           Duty (high cycles of the run)             Pin-equivalents
+============================  ========================================  ====================
+register file reads           0.358, 0, 0.210, 0 (files 0 to 3)         0.568
+register file writes          0.395, 0, 0.246, 0                        0.641
+member table                  0.577                                     0.577
+list memories                 0.148, 0.146, 0.142, 0.142                0.578
+============================  ========================================  ====================
+
+Register files 1 and 3 are never accessed in the workload. A bank then
+clocks 1.79 pin-equivalents where it clocks 9 now, and the front end 0.58
+where it clocks 4, which saves 7.21 and 3.42 pins (19.4 and 9.2 mW at
+1.0 GHz, 21.3 and 10.1 mW at 1.1 GHz). The gates and the clock buffers under
+them add about 0.1 mW a level. What stays is the full-rate figure, the
+macros' leakage, the pins that the workload does use and all the logic.
 
 The goals, written before the first layout, leave about 5% over the
 estimate for the activity of the layouts' own netlists:
 
-==========  ====================  ===============  ===============  ====================  ===============  ===============
-Level       1.0 GHz, 1.3          estimate         goal             1.1 GHz, 1.4          estimate         goal
-==========  ====================  ===============  ===============  ====================  ===============  ===============
-Bank        51.0 mW               35.0 mW          37 mW at most    56.1 mW               38.4 mW          40.5 mW at most
-Front end   29.7 mW               21.7 mW          23 mW at most    32.6 mW               23.8 mW          25 mW at most
-Top         239.3 mW              167.4 mW         176 mW at most   262.6 mW              183.3 mW         193 mW at most
-==========  ====================  ===============  ===============  ====================  ===============  ===============
+==========  =============  =========  =================  =============  =========  =================
+Level       1.0 GHz, 1.3   estimate   goal               1.1 GHz, 1.4   estimate   goal
+==========  =============  =========  =================  =============  =========  =================
+Bank        51.0 mW        31.7 mW    33.3 mW at most    56.1 mW        34.8 mW    36.6 mW at most
+Front end   29.7 mW        20.6 mW    21.6 mW at most    32.6 mW        22.6 mW    23.7 mW at most
+Top         239.3 mW       153.0 mW   160.7 mW at most   262.6 mW       167.6 mW   176.0 mW at most
+==========  =============  =========  =================  =============  =========  =================
 
 The top's estimate is four banks, the front end and the top's own 5.7 mW.
-The IR drop falls with the power, and its limits stay as they are (1.0% in a
-partition, 2.0% at the top, 3% in sum).
+The IR drop falls with the power, because sign-off's IR analysis takes each
+macro's power from the same report, and its limits stay as they are (1.0% in
+a partition, 2.0% at the top, 3% in sum).
 
 The gates
 ~~~~~~~~~
@@ -1510,50 +1524,57 @@ Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~
 
 A gate's enable is launched by the registers at the clock edge before the
-access and must be set up at the gate's latch before the access's edge. In
-releases 1.3 and 1.4 the tree builder put the SRAM clock pins on a shallower
-tree than the registers: at SS the bank's SRAM clock pins arrive at 149 to
-160 ps in 1.3 (168 to 173 ps in 1.4), where the registers that read them are
-clocked at 252 ps (239 ps), and the list memories at 142 to 150 ps against
-216 ps. A gate is a standard cell, so the tree builder treats its clock pin
-as a sink of the register tree, balanced with the registers, and the SRAM
-behind it is clocked one gate delay (about 25 ps at SS) later. The enable's
-budget is then that of a register-to-register path less the gate's setup
-time:
+access and must be set up at the gate's latch before the access's edge. The
+tree builder builds a tree on each gated net too, so every gate drives one
+clock buffer (BUFx12) and the buffer drives the SRAM pin. Without that
+buffer an ICGx1 would drive the SRAM's clock pin with about 385 ps of slew at
+SS. The gate's clock pin therefore arrives about 90 ps (SS) before its SRAM
+pin. In releases 1.3 and 1.4 the SRAM clock pins arrive well before the
+registers' mean: at SS the bank's SRAM pins at 149 to 160 ps in 1.3 (168 to
+173 ps in 1.4), where the registers that read them are clocked at 252 ps
+(239 ps), and the list memories at 142 to 150 ps against 216 ps. The same
+tree settings keep that shape with the gates in (first layouts, below), so
+the gates' clock pins are the earliest sinks of the tree.
 
-=======================  ===============  ===============
-At SS, func              1,000 ps         909 ps
-=======================  ===============  ===============
-cycle less uncertainty   970 ps           879 ps
-launch clock to Q        about 55 ps      about 55 ps
-gate setup               about 30 ps      about 30 ps
-left for the enable      about 885 ps     about 795 ps
-=======================  ===============  ===============
+The enable's budget at SS is the cycle less the uncertainty, the launching
+register's clock-to-output (about 112 ps for SDFHx1), the gate's setup
+(64 to 71 ps for ICGx1) and the time by which the gate's clock leads the
+launching register's:
 
-The enables are two or three gates after a register (a valid bit, an
-operation decode and a compare of two row bits), so they keep several
-hundred picoseconds. Hold at FF is no risk for them: the gate's clock pin
-sits at the registers' level and the enable leaves a register.
+==============================  ===============  ===============
+At SS, func                     1,000 ps         909 ps
+==============================  ===============  ===============
+cycle less uncertainty          970 ps           879 ps
+launch clock to output          112 ps           112 ps
+gate setup                      71 ps            71 ps
+gate clock ahead of the         about 230 ps     about 230 ps
+registers' mean
+left for the enable's logic     about 560 ps     about 470 ps
+==============================  ===============  ===============
 
-The SRAMs lose their early clock, about 90 to 120 ps with the gate's delay.
-That shortens the SRAM read paths and lengthens the paths into the SRAM
-pins. From the 1.4 sign-off layouts, the worst read path, a bucket memory
-through the SEC-DED decode into B2, has +170 ps at 909 ps (+276 ps in 1.3
-at 1,000 ps), so it keeps about +50 to +80 ps at 909 ps; the list memories'
-read paths have +488 ps. The paths into the SRAM pins, whose setup had +84
-to +417 ps in 1.3, gain the same amount, and their hold at FF loses it: the
-hold buffers at the SRAM inputs (DR-9) grow, and the flow's hold margin
-stays. If the bucket read path is short in the first layout, its read gates
-are clocked early by a script after the tree (their clock pins moved up the
-tree to a branch whose arrival matches the 1.4 SRAMs'), and the other gates
-stay balanced. The clock-pin slew limit of 60 ps holds for the gates and the
-SRAM pins behind them at every corner and mode, and the own flat timing
-reads it.
+The bank's enables are a valid bit, an operation decode and a compare of two
+row bits after a register. The list memories' enable runs from the reset
+pipeline through the high-fanout ``f0_active``, and its ``ce_in`` had
++153 ps at 909 ps in 1.4, so the list gates' enables are the tightest and
+should keep about +150 ps at 909 ps. Hold at FF is no risk: the gate's clock
+leads the launching registers, so an enable can only change after its gate
+has closed, with the ICGx1's hold of -16 to -24 ps.
 
-Each gate drives one SRAM clock pin. The global placer puts it near that pin,
-since its output net has that one load, and the placed check reports the
-distance from each gate to its pin: 10 um at most, so that the gated net
-stays short and its slew low.
+Where the SRAMs' clock moves, the SRAM read paths and the paths into the SRAM
+pins trade time. The worst read path, a bucket memory through the SEC-DED
+decode into B2, had +170 ps at 909 ps in 1.4 and would keep about +44 ps
+with the SRAM pins at the registers' median. The paths into the SRAM pins
+gain what the read paths lose, and hold at the SRAM inputs at FF loses it:
+with the pins at the registers' median 55 to 76 ps of hold is lost, which
+estimates 70 to 220 more hold buffers a level, inside the cell goals. No
+useful skew is planned. The clock-pin slew limit of 60 ps holds for the gates,
+their buffers and the SRAM pins at every corner and mode, and the own flat
+timing reads it.
+
+Each gate drives one buffer and one SRAM clock pin. The global placer puts
+the gate near that pin, and the own check of the gates reports the distance
+from each gate to its pin: 10 um at most, so that the gated branch stays
+short.
 
 Evidence that the function is unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1562,21 +1583,30 @@ Evidence that the function is unchanged
   bench runs of both parts, the bank's extra benches, and every run in the
   four-state simulator) and on the final netlists (sign-off's gate runs and
   the workload log).
-- The wrapper patch asserts, for each macro, that its gated clock passed the
-  edge of every cycle in which that macro's enable (or the member table's
-  write enable) was high. The assertions sample at the falling edge, when a
-  passed pulse is still high. They are live in every run of the four-state
-  simulator; sign-off builds its Verilator bench without assertions, so there
-  they are not evaluated. A copy whose read gate misses the reads that meet a
-  write-back to the same register file (``tests/cases/sram_gating_missed_access.patch``)
-  must fail them, and ``make sram-gating-assert-check`` shows it.
-- An equivalence proof of the patched copy's netlists against the 1.3 copy
-  compares every register and every macro pin. The macro clock pins are the
-  one difference: the equivalence tool reads the library's clock gates as
-  enables of the clock they gate, so that a macro clocked through a gate opened
-  by its enable is compared with the same macro clocked by ``clk`` and that
-  enable. A pass under that reading says nothing of the gates' pulses, which
-  the assertions and sign-off's timing cover.
+- The wrapper patch asserts, for each gate, that it passes exactly the edges
+  before which its macro's enable or ``scan_en`` was high: a passed pulse is
+  still high at the next falling edge, and a blocked one is not. The member
+  table's check also fails a write enable without the chip enable. The
+  assertions are live in the four-state simulator's RTL runs. Sign-off builds
+  its Verilator bench without assertions, and the netlists have no wrappers,
+  so neither evaluates them. Two bad copies must fail them in the forwarding
+  case (``make sram-gating-assert-check``): one whose read gates stay shut
+  when a read meets a write-back to the same register file
+  (``tests/cases/sram_gating_missed_access.patch``), and one whose write gates
+  open on every bucket write (``tests/cases/sram_gating_open_gate.patch``).
+- An equivalence proof of each part's synthesized partitions against the 1.3
+  copy compares every register and every macro pin but the clocks. In a copy
+  of the netlist each SRAM clock pin is taken back to its gate's clock, and
+  the copy is refused unless the gate opens on the very net of the SRAM's
+  enable pin (``ren_in``, ``wen_in`` or ``ce_in``). The proof therefore also
+  shows that each gate opens on exactly the enable of the ungated SRAM. The
+  same proof on the bank of the missed-access copy must find the difference.
+  The gates' pulses are left to the assertions and to sign-off's timing.
+
+The cases have no access in the cycle in which ``scan_en`` falls, and the
+bench and its cases stay locked, so that first edge after shift is covered by
+the gate's design and by sign-off's timing of ``scan_en`` in ``shift`` only:
+the latch takes ``scan_en`` and the enable while the clock is low.
 
 What stays
 ~~~~~~~~~~
@@ -1616,6 +1646,7 @@ Every locked limit of each part, the power goals above, and against the
 release before (1.3 for the 1.0 GHz part, 1.4 for the grade): worst setup at
 SS at least +15 ps in a partition and +20 ps at the top, hold at FF at least
 +8 ps, SLVT at most 15% of cells, placed cells within 2% of the release
-before plus the gates, and every gate within 10 um of its SRAM clock pin. A
-level still short after three well-founded attempts, each at its cause,
-stays in ``signoff/pending`` with its best figure.
+before plus the gates, their buffers and up to 220 hold buffers a level, and
+every gate within 10 um of its SRAM clock pin. A level still short after
+three well-founded attempts, each at its cause, stays in ``signoff/pending``
+with its best figure.
