@@ -32,6 +32,10 @@ TIE_PIN = "L"
 TIE_VALUE = 0
 FLOP_KIND = "sdff"
 
+# A used spare's clock pin is never a constant. Any pin named CLK counts, and so does a pin that the LEF marks
+# USE CLOCK.
+CLOCK_PIN = "CLK"
+
 # Clock gates (ICG) and latches are not registers
 REGISTER_PREFIXES = ("SDFH", "SDFL", "DFFH", "DFFL", "DFFASR")
 
@@ -45,6 +49,7 @@ class Macro:
         self.name = name
         self.size = None
         self.directions = {}
+        self.clocks = set()
 
 
 class Component:
@@ -89,8 +94,14 @@ def read_lefs(paths, failures):
                     continue
                 direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin.group(2), flags=re.M)
                 macro.directions[pin.group(1)] = direction.group(1) if direction else None
+                if use and use.group(1) == "CLOCK":
+                    macro.clocks.add(pin.group(1))
             macros[macro.name] = macro
     return macros
+
+
+def clock_pins(macro):
+    return {pin for pin in macro.directions if pin == CLOCK_PIN or pin in macro.clocks}
 
 
 def section(text, keyword):
@@ -277,9 +288,12 @@ def check_used_list(listed, clusters, macros, used, failures):
             failures.add("used list", f"{name} is not a spare gate or flop of this DEF")
             continue
         directions = macros[component.cell].directions
+        clocks = clock_pins(macros[component.cell])
         for pin in sorted(pins):
             if directions.get(pin) != "INPUT":
                 failures.add("used list", f"{name} has no input pin {pin}")
+            elif pin in clocks:
+                failures.add("constant clock pin", f"{name} {pin} is a clock pin and is listed as a constant")
         if name not in used:
             failures.add("listed spare free", f"{name} drives no net")
     for name in sorted(set(used) - set(listed)):
@@ -413,10 +427,10 @@ def register_reach(components, macros, units, free_flops, target, failures):
     return worst, worst_name, total / len(registers), len(registers)
 
 
-def write_list(path, def_path, level, clusters, macros, units, used):
+def write_list(path, def_path, level, clusters, macros, units, used, constants):
     digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()[:16]
     lines = [f"# spare cells of {display(def_path)} (sha256 {digest}), written by {display(__file__)}",
-             "name,cell,cluster,x_um,y_um,orientation,state,output_net"]
+             "name,cell,cluster,x_um,y_um,orientation,state,output_net,constant_inputs"]
     for number in sorted(clusters):
         found = [(kind, component) for kind, kinds in clusters[number].items() for component in kinds.values()]
         for kind, component in sorted(found, key=lambda item: item[1].name):
@@ -425,8 +439,9 @@ def write_list(path, def_path, level, clusters, macros, units, used):
                 state = ""
             else:
                 state = "used" if component.name in used else "free"
+            constant_inputs = " ".join(sorted(constants.get(component.name, ())))
             lines.append(f"{component.name},{component.cell},c{number:02d},{x:.4f},{y:.4f},{component.orientation},"
-                         f"{state},{used.get(component.name, '')}")
+                         f"{state},{used.get(component.name, '')},{constant_inputs}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
     return len(lines) - 2
@@ -529,7 +544,7 @@ def main():
         print(f"{label}  mean distance {mean:.2f} um")
 
     if args.list:
-        rows = write_list(args.list, args.def_path, args.level, clusters, macros, units, used)
+        rows = write_list(args.list, args.def_path, args.level, clusters, macros, units, used, constants)
         print(f"{label}  list {args.list} ({rows} cells)")
     verdict()
 

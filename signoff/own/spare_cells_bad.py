@@ -12,7 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(os.path.abspath(__file__)).parent))
 from spare_cells import (CLUSTER, FLOP_KIND, LEVELS, REGISTER_PREFIXES, TIE_KIND, TIE_PIN, TIE_VALUE,  # noqa: E402
-                         Failures, centre, find_spares, read_def, read_lefs, read_used_list)
+                         Failures, centre, clock_pins, find_spares, read_def, read_lefs, read_used_list)
 
 CHECK = Path(os.path.abspath(__file__)).parent / "spare_cells.py"
 
@@ -135,8 +135,8 @@ def cases(level, design, macros):
     missing = first[kind][count - 1]
 
     # A spare put in front of the register's D pin, on a net of its own
-    def insert(copy, component, sources, new_net):
-        for pin, net in zip(pins(component, "INPUT"), sources):
+    def insert(copy, component, sources, new_net, inputs=None):
+        for pin, net in zip(inputs or pins(component, "INPUT"), sources):
             copy.move_connection(net, component.name, pin, net_of_pin)
         copy.remove_connection(target, "D")
         copy.add_net(new_net, [(component.name, pins(component, "OUTPUT")[0]), (target, "D")])
@@ -159,6 +159,16 @@ def cases(level, design, macros):
 
     nor_description = (f"{nor.name} drives {target} D on {nor_net}, {nor_inputs[0]} moved to {functional}, "
                        f"{nor_inputs[-1]} left on {tie_net}")
+
+    # A spare flop whose clock stays on the tie net, listed as a constant with the other held inputs
+    flop = first[FLOP_KIND][0]
+    flop_clocks = sorted(clock_pins(macros[flop.cell]))
+    flop_held = sorted(pin for pin in pins(flop, "INPUT") if pin != "D")
+    flop_net = f"{flop.name}_{pins(flop, 'OUTPUT')[0]}"
+    if not flop_clocks or "D" not in pins(flop, "INPUT"):
+        raise ValueError(f"{flop.cell} has no clock pin or no D pin")
+    if flop_net in pins_of_net:
+        raise ValueError(f"the DEF already has a net {flop_net}")
 
     return [
         Case("(a) input off its tie net", "floating input", lambda copy: copy.remove_connection(*tied[0]),
@@ -183,6 +193,10 @@ def cases(level, design, macros):
         Case("(j) tied input listed as a constant", None, insert_nor,
              f"{nor_description}, listed with {nor_inputs[-1]} constant",
              ("nor2", nor.name, nor_net, nor_inputs[-1], tie_net), [(nor.name, [nor_inputs[-1]])], True),
+        Case("(k) used flop with its clock listed as a constant", "constant clock pin",
+             lambda copy: insert(copy, flop, [functional], flop_net, ["D"]),
+             f"{flop.name} drives {target} D on {flop_net}, D moved to {functional}, {' '.join(flop_held)} "
+             f"left on {tie_net} and listed as constants", None, [(flop.name, flop_held)], True),
     ]
 
 
