@@ -71,8 +71,24 @@ OWN_FRONTEND_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_frontend/views/rfu_fronte
 OWN_TOP_DEF := $(OWN_LAYOUTS)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
 OWN_GRADE := _1100mhz
 OWN_CLOCK_SLEW_PS := 60
+else ifneq ($(filter 1.5 1.5-1100mhz,$(OWN_RELEASE)),)
+own_part := $(if $(filter 1.5-1100mhz,$(OWN_RELEASE)),1100mhz_sram_gating,sram_gating)
+own_run_rfu_bank := rfu_bank_$(own_part)
+own_run_rfu_frontend := rfu_frontend_$(own_part)
+own_run_rfu_top := rfu_top_$(own_part)
+own_variant_rfu_bank := spare_cells
+own_variant_rfu_frontend := spare_cells
+own_variant_rfu_top := spare_cells
+OWN_LAYOUTS := $(OWN_ROOT)/build/part_$(own_part)
+OWN_BANK_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_bank/views/rfu_bank.lef
+OWN_FRONTEND_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+OWN_TOP_DEF := $(OWN_LAYOUTS)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+OWN_GRADE := _$(own_part)
+OWN_SDC_SUFFIX := $(if $(filter 1.5-1100mhz,$(OWN_RELEASE)),_1100mhz,_sram_gating)
+OWN_CLOCK_SLEW_PS := 60
+OWN_SRAM_GATES := 1
 else
-$(error OWN_RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not "$(OWN_RELEASE)")
+$(error OWN_RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.5-1100mhz, not "$(OWN_RELEASE)")
 endif
 OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 
@@ -81,7 +97,8 @@ OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 OWN_LAYOUTS ?= $(OWN_ROOT)/build
 OWN_GRADE ?=
 OWN_CLOCK_SLEW_PS ?=
-own_sdc = $(OWN_ROOT)/constraints/rfu_top$(OWN_GRADE).$(1).sdc
+OWN_SDC_SUFFIX ?= $(OWN_GRADE)
+own_sdc = $(OWN_ROOT)/constraints/rfu_top$(OWN_SDC_SUFFIX).$(1).sdc
 
 # Final netlist and parasitics of a level, and the top's final DEF: sign-off's
 # own when the release's whole run has written them, else the layout flow's
@@ -93,7 +110,8 @@ own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)
 own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
-OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share $(if $(filter 1.2 1.3 1.4,$(OWN_RELEASE)),spare-cells)
+OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share \
+  $(if $(filter-out 1.0 1.1,$(OWN_RELEASE)),spare-cells) $(if $(OWN_SRAM_GATES),sram-gates)
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
@@ -220,3 +238,41 @@ spare-cells-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "spare-cells-bad: FAIL ($${failed# })"; exit 1; fi; echo "spare-cells-bad: PASS"
 
+
+# SRAM clock gates of release 1.5: every SRAM clock pin behind a gate of its
+# own, each gate beside its pin. The top has no SRAM of its own.
+OWN_GATE_LEFS := $(addprefix --lef $(OWN_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef fakeram_256x128.lef)
+own_gates_rfu_bank := 9
+own_gates_rfu_frontend := 4
+own_gate_args = $(call own_netlist,$(1)) --level $(own_spare_name_$(1)) --expect $(own_gates_$(1)) \
+  --def $(call own_def,$(1)) $(OWN_GATE_LEFS)
+
+.PHONY: sram-gates sram-gates-bad
+sram-gates:
+	@mkdir -p $(OWN_BUILD)/gates
+	@failed=""; \
+	for level in rfu_bank rfu_frontend; do \
+	  case $$level in \
+	    rfu_bank) args="$(call own_gate_args,rfu_bank)";; \
+	    rfu_frontend) args="$(call own_gate_args,rfu_frontend)";; \
+	  esac; \
+	  python3 $(OWN_SCRIPTS)/sram_gates.py $$args > $(OWN_BUILD)/gates/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep "largest distance\|: PASS\|: FAIL" $(OWN_BUILD)/gates/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-gates: FAIL ($${failed# })"; exit 1; fi; echo "sram-gates: PASS"
+
+# The check seen failing on bad copies of each partition's netlist
+sram-gates-bad:
+	@mkdir -p $(OWN_BUILD)/gates_bad
+	@failed=""; \
+	for level in rfu_bank rfu_frontend; do \
+	  case $$level in \
+	    rfu_bank) args="$(call own_gate_args,rfu_bank)";; \
+	    rfu_frontend) args="$(call own_gate_args,rfu_frontend)";; \
+	  esac; \
+	  python3 $(OWN_SCRIPTS)/sram_gates_bad.py $$args --work $(OWN_BUILD)/gates_bad/$$level \
+	    > $(OWN_BUILD)/gates_bad/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep "  sram-gates\|^sram-gates-bad" $(OWN_BUILD)/gates_bad/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-gates-bad: FAIL ($${failed# })"; exit 1; fi; echo "sram-gates-bad: PASS"

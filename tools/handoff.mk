@@ -88,13 +88,22 @@ pnr-rfu_top-views-error_source: error-source-top
 # -j could start the top too early. Release 1.1 also starts from the 1.0
 # partitions, since the ECO works on the 1.0 bank and the front end is
 # unchanged.
-ifeq ($(OWN_RELEASE),1.4)
+ifneq ($(filter 1.5 1.5-1100mhz,$(OWN_RELEASE)),)
+handoff_part := $(if $(filter 1.5-1100mhz,$(OWN_RELEASE)),1100mhz_sram_gating,sram_gating)
+handoff-layouts:
+	$(MAKE) --no-print-directory part-$(handoff_part)-layouts
+	$(MAKE) --no-print-directory GRADE=$(handoff_part) pnr-rfu_top-views-spare_cells
+	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) spare-cells
+else ifeq ($(OWN_RELEASE),1.4)
 handoff-layouts:
 	$(MAKE) --no-print-directory grade-layouts
 	$(MAKE) --no-print-directory GRADE=$(GRADE_NAME) pnr-rfu_top-views-spare_cells
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) spare-cells
 else ifeq ($(OWN_RELEASE),1.3)
 handoff-layouts:
+	@test -s $(HANDOFF_ROOT)/build/signoff/rfu_top_error_source/parasitics/SS.spef || \
+	  { echo "handoff: the 1.3 top has no parasitics of its own, and its sign-off run has not written them:" \
+	    "run make signoff SIGNOFF_RELEASE=1.3 first"; exit 1; }
 	$(MAKE) --no-print-directory error-source-views spare-views-rfu_frontend
 	$(MAKE) --no-print-directory pnr-rfu_top-views-error_source
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/checks.mk OWN_RELEASE=$(OWN_RELEASE) spare-cells
@@ -127,7 +136,7 @@ handoff-flat-timing: handoff-layouts
 
 handoff: handoff-flat-timing workload-log
 	python3 $(HANDOFF_SCRIPTS)/port_budgets.py \
-	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level)$(OWN_GRADE).$(mode).sdc)) \
+	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level)$(OWN_SDC_SUFFIX).$(mode).sdc)) \
 	  > $(HANDOFF_WORK)/port_budgets.csv
 	python3 $(HANDOFF_SCRIPTS)/handoff.py collect --root $(HANDOFF_ROOT) --release $(OWN_RELEASE) --out $(HANDOFF_DIR) \
 	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload/$(OWN_RELEASE) \

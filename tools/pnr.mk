@@ -41,8 +41,10 @@ pnr_hooks_final :=
 
 # Netlist from synthesis, constraints and settings of the grade
 pnr_netlist = $(PNR_BUILD)/$(1)/synth/$(1).v
-pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1)$(grade_suffix).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
+pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1)$(sdc_suffix).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
 pnr_config = $(PNR_ROOT)/flow/$(1)/config$(grade_suffix).mk
+pnr_configs = $(sort $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter 1100mhz%,$(GRADE)),$(PNR_ROOT)/flow/$(1)/config_1100mhz.mk) \
+  $(call pnr_config,$(1)))
 pnr_work = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 pnr_stamp = $(call pnr_work,$(1))/stamps/$(2).sha256
@@ -59,9 +61,9 @@ pnr_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_THREADS)
 
 # Content of everything a stage reads, hashed: dates never trigger a rerun
-pnr_inputs = $(sort $(PNR_ROOT)/flow/$(1)/config.mk $(call pnr_config,$(1))) $(PNR_ROOT)/tools/pnr.mk \
+pnr_inputs = $(call pnr_configs,$(1)) $(PNR_ROOT)/tools/pnr.mk \
   $(addprefix $(PNR_ROOT)/flow/scripts/,$(pnr_hooks_$(2))) \
-  $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1)$(grade_suffix).*.sdc) \
+  $(call pnr_sdc,$(1)) $(wildcard $(PNR_ROOT)/constraints/$(1)$(sdc_suffix).*.sdc) \
   $(if $(pnr_before_$(2)),$(call pnr_results,$(1))/$(pnr_result_$(pnr_before_$(2))),$(call pnr_netlist,$(1))) \
   $(pnr_inputs_$(1)) $(pnr_inputs_$(1)_$(2))
 

@@ -23,14 +23,19 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 # latencies are all one value of at most 16 cycles. OWN_RELEASE picks the
 # netlists as for the own checks. Releases 1.1 and 1.2 run the patched bench
 # of the ECO copy, which reads the test cases written again by the patched
-# model, and releases 1.3 and 1.4 that of the error source copy.
+# model, releases 1.3 and 1.4 that of the error source copy, and both parts
+# of release 1.5 that of the SRAM gating copy.
 OWN_RELEASE ?= 1.4
 WORKLOAD_ON ?= final
 WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)/$(OWN_RELEASE)
 WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log
 WORKLOAD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 WORKLOAD_MODELS := $(addprefix rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
-ifneq ($(filter 1.3 1.4,$(OWN_RELEASE)),)
+ifneq ($(filter 1.5 1.5-1100mhz,$(OWN_RELEASE)),)
+WORKLOAD_SOURCES := sram-gating-src
+WORKLOAD_RTL_FILES := build/eco/sram_gating/sim/files.f
+WORKLOAD_BENCH := build/eco/sram_gating/src/tb/rfu_tb.sv
+else ifneq ($(filter 1.3 1.4,$(OWN_RELEASE)),)
 WORKLOAD_SOURCES := error-source-src
 WORKLOAD_RTL_FILES := build/eco/error_source/sim/files.f
 WORKLOAD_BENCH := build/eco/error_source/src/tb/rfu_tb.sv
@@ -43,6 +48,11 @@ WORKLOAD_SOURCES :=
 WORKLOAD_RTL_FILES := build/sim/files.f
 WORKLOAD_BENCH := tb/rfu_tb.sv
 endif
+
+build/eco/sram_gating/sim/files.f: designs/rfu_top_sram_gating.json
+	@mkdir -p $(dir $@)
+	python3 -c "import json; d=json.load(open('$<')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
+	echo "-v $(SIM_CELLS)" >> $@
 
 build/eco/error_source/sim/files.f: designs/rfu_top_error_source.json
 	@mkdir -p $(dir $@)

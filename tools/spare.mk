@@ -53,7 +53,7 @@ spare_orfs_rfu_top = $(call pnr_orfs,rfu_top) FLOW_VARIANT=$(SPARE_VARIANT) \
   ADDITIONAL_GDS="$(abspath $(call spare_results,rfu_frontend))/6_final.gds $(abspath $(call spare_results,rfu_bank))/6_final.gds"
 
 spare_layout_inputs = $(addprefix $(spare_start_$(1))/,6_final.odb 6_final.sdc) eco/$(SPARE)/spare_cells.tcl \
-  flow/$(1)/config.mk $(if $(GRADE),$(call pnr_config,$(1))) tools/spare.mk tools/pnr.mk
+  flow/$(1)/config.mk $(if $(GRADE),$(filter-out $(PNR_ROOT)/flow/$(1)/config.mk,$(call pnr_configs,$(1)))) tools/spare.mk tools/pnr.mk
 spare_layout_inputs_rfu_top = $(foreach level,rfu_bank rfu_frontend,$(call spare_results,$(level))/6_final.gds \
   $(addprefix $(call spare_views,$(level))/,$(level).lef $(level)_slow.lib $(level)_fast.lib))
 

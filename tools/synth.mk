@@ -3,12 +3,17 @@
 
 SYNTH_LEVELS := rfu_bank rfu_frontend rfu_top
 
-# Speed grade: empty for the 1.0 GHz part, 1100mhz for the 1.1 GHz grade. A
-# grade has its own design descriptions, constraints and layout settings
-# (NAME_GRADE) and builds into a folder of its own.
+# Part: empty for the 1.0 GHz part of releases 1.0 to 1.3, 1100mhz for the
+# 1.1 GHz grade (release 1.4), sram_gating and 1100mhz_sram_gating for the two
+# parts of release 1.5. A part has its own design descriptions and layout
+# settings (NAME_PART), builds into a folder of its own, and takes its
+# sources from the copy of its release. The grade's parts share the grade's
+# constraints.
 GRADE ?=
 grade_suffix := $(if $(GRADE),_$(GRADE))
-GRADE_BUILD := build$(if $(GRADE),/grade_$(GRADE))
+sdc_suffix := $(if $(filter 1100mhz%,$(GRADE)),_1100mhz,$(grade_suffix))
+GRADE_BUILD := build$(if $(GRADE),/$(if $(filter 1100mhz,$(GRADE)),grade,part)_$(GRADE))
+grade_sources := $(if $(findstring sram_gating,$(GRADE)),sram-gating-src,$(if $(GRADE),error-source-src))
 SYNTH_THREADS ?= 4
 EQCHECK_WALL_S ?= 1800
 
@@ -51,15 +56,15 @@ synth-force:
 define synth_level
 synth-$(1): $(GRADE_BUILD)/$(1)/synth/$(1).v
 
-$(GRADE_BUILD)/$(1)/synth/inputs.sha256: synth-force $(if $(GRADE),error-source-src)
+$(GRADE_BUILD)/$(1)/synth/inputs.sha256: synth-force $(grade_sources)
 	@$$(call update_stamp,$$@,files="$$(call design_files,$(1))" && test -n "$$$$files" && \
-	  ls $(SYNTH_LIBS) > /dev/null && sha256sum $$$$files constraints/$(1)$(grade_suffix).flow.sdc tools/synth.tcl tools/synth.mk && \
+	  ls $(SYNTH_LIBS) > /dev/null && sha256sum $$$$files constraints/$(1)$(sdc_suffix).flow.sdc tools/synth.tcl tools/synth.mk && \
 	  echo $(SYNTH_LIBS) $(SYNTH_BLACKBOXES_$(1)) && gatesyn --version)
 
 $(GRADE_BUILD)/$(1)/synth/$(1).v: $(GRADE_BUILD)/$(1)/synth/inputs.sha256
 	rm -rf $(GRADE_BUILD)/$(1)/synth/stages $$@
 	SYNTH_TOP=$(1) SYNTH_OUT=$(GRADE_BUILD)/$(1)/synth SYNTH_LIBS="$(SYNTH_LIBS)" \
-	  SYNTH_SDC=constraints/$(1)$(grade_suffix).flow.sdc SYNTH_FILES="$$(call design_files,$(1))" \
+	  SYNTH_SDC=constraints/$(1)$(sdc_suffix).flow.sdc SYNTH_FILES="$$(call design_files,$(1))" \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  gatesyn tools/synth.tcl > $(GRADE_BUILD)/$(1)/synth/synth.log 2>&1 || \
 	  { tail -20 $(GRADE_BUILD)/$(1)/synth/synth.log; exit 1; }
