@@ -16,6 +16,7 @@ include tools/eco.mk
 include tools/spare.mk
 include tools/error_source.mk
 include tools/grade.mk
+include tools/sram_gating.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -44,7 +45,8 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 	$(MAKE) equiv-rfu_bank EQUIV_NETLIST_rfu_bank=$(abspath $<) EQUIV_HINTS_rfu_bank=
 
 # What CI runs on every landing
-ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early grade-early
+ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early grade-early \
+  sram-gating-bench part-sram_gating-early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
@@ -65,12 +67,16 @@ signoff_configs_1.1 := rfu_bank_error_index rfu_frontend rfu_top_error_index
 signoff_configs_1.2 := rfu_bank_spare_cells rfu_frontend_spare_cells rfu_top_spare_cells
 signoff_configs_1.3 := rfu_bank_error_source rfu_frontend_spare_cells rfu_top_error_source
 signoff_configs_1.4 := rfu_bank_1100mhz rfu_frontend_1100mhz rfu_top_1100mhz
+signoff_configs_1.5 := rfu_bank_sram_gating rfu_frontend_sram_gating rfu_top_sram_gating \
+  rfu_bank_1100mhz_sram_gating rfu_frontend_1100mhz_sram_gating rfu_top_1100mhz_sram_gating
+own_releases_1.5 := 1.5 1.5-1100mhz
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
   pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
-  $(if $(filter 1.1 1.2 1.3 1.4,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
-  $(if $(filter 1.2 1.3 1.4,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
-  $(if $(filter 1.3 1.4,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top) \
-  $(if $(filter 1.4,$(SIGNOFF_RELEASE)),grade-layouts)
+  $(if $(filter 1.1 1.2 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
+  $(if $(filter 1.2 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
+  $(if $(filter 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top) \
+  $(if $(filter 1.4,$(SIGNOFF_RELEASE)),grade-layouts) \
+  $(if $(filter 1.5,$(SIGNOFF_RELEASE)),sram-gating-layouts)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
@@ -82,7 +88,9 @@ signoff: signoff-inputs
 	  echo "signoff: $$config"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks OWN_RELEASE=$(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
+	for release in $(or $(own_releases_$(SIGNOFF_RELEASE)),$(SIGNOFF_RELEASE)); do \
+	  $(MAKE) --no-print-directory own-checks OWN_RELEASE=$$release > $(SIGNOFF_LOGS)/own-checks.$$release.log 2>&1 || status=1; \
+	done; \
 	if [ "$(SIGNOFF_RELEASE)" != 1.0 ]; then \
 	  $(MAKE) --no-print-directory eco-start-check > $(SIGNOFF_LOGS)/start-after.log 2>&1 || status=1; \
 	  echo "release 1.0 start after the ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/start-after.log)"; \
@@ -95,14 +103,23 @@ signoff: signoff-inputs
 	  $(MAKE) --no-print-directory grade-check-partitions > $(SIGNOFF_LOGS)/partition-floorplans.log 2>&1 || status=1; \
 	  echo "floorplan and scan targets of the grade's partitions: $$(tail -n 1 $(SIGNOFF_LOGS)/partition-floorplans.log)"; \
 	fi; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" = 1.5 ]; then \
+	  for part in $(GATING_PARTS); do \
+	    $(MAKE) --no-print-directory part-$$part-check-partitions > $(SIGNOFF_LOGS)/partition-floorplans.$$part.log 2>&1 || status=1; \
+	    echo "floorplan and scan targets of the $$part partitions: $$(tail -n 1 $(SIGNOFF_LOGS)/partition-floorplans.$$part.log)"; \
+	  done; \
+	  $(MAKE) --no-print-directory sram-gating-release-checks > $(SIGNOFF_LOGS)/sram-gating-checks.log 2>&1 || status=1; \
+	  echo "SRAM gating: $$(tail -n 1 $(SIGNOFF_LOGS)/sram-gating-checks.log)"; \
+	fi; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ] || [ "$(SIGNOFF_RELEASE)" = 1.5 ]; then \
 	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
 	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
 	  $(MAKE) --no-print-directory error-source-masks > $(SIGNOFF_LOGS)/masks.log 2>&1 || status=1; \
 	  echo "bank masks of 1.3 against 1.2: $$(tail -n 1 $(SIGNOFF_LOGS)/masks.log)"; \
 	fi; \
 	for config in $(signoff_configs_$(SIGNOFF_RELEASE)); do echo "$$config: $$(tail -n 1 $(SIGNOFF_LOGS)/$$config.log)"; done; \
-	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.log)"; \
+	for release in $(or $(own_releases_$(SIGNOFF_RELEASE)),$(SIGNOFF_RELEASE)); do \
+	  echo "own checks $$release: $$(tail -n 1 $(SIGNOFF_LOGS)/own-checks.$$release.log)"; done; \
 	exit $$status
 
 # The ECO starts from release 1.0: the rebuilt final DEFs, netlists and
@@ -276,3 +293,32 @@ error-source-mutants: error-source-src
 	signoff run signoff/rfu_top_error_source.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/rfu_top_error_source.mutants
 
 include tools/error_source_sim.mk
+
+# SRAM clock gating, release 1.5: every SRAM clock pin behind a gate of its
+# own, opened by its macro's enable. The patch in eco/sram_gating/ goes on
+# after those of the error index and the error source, in a copy of its own.
+# It changes no bench, case or model, so the cases are written again only to
+# keep the copy whole.
+SRAM_GATING_BUILD := build/eco/sram_gating
+SRAM_GATING_SRC := $(SRAM_GATING_BUILD)/src
+SRAM_GATING_PATCHES := $(ERROR_SOURCE_PATCHES) $(sort $(wildcard eco/sram_gating/*.patch))
+
+.PHONY: sram-gating-src
+sram-gating-src:
+	@mkdir -p $(SRAM_GATING_SRC)
+	@copy=$$(mktemp -d $(SRAM_GATING_BUILD)/src.XXXXXX) && mkdir -p $$copy/tests && \
+	cp -r rtl tb model $$copy/ && cp -r tests/cases $$copy/tests/ && \
+	for patch in $(SRAM_GATING_PATCHES); do patch -s -p1 -d $$copy < $$patch || exit 1; done && \
+	rm -f $$copy/tests/cases/*.hex && \
+	python3 -B $$copy/model/rfu_cases.py --out $$copy/tests/cases > /dev/null && \
+	rsync -rc --delete $$copy/ $(SRAM_GATING_SRC)/; status=$$?; rm -rf $$copy; exit $$status
+
+# Design and bench checks of the copy at the bank and the top. Sign-off's
+# bench build leaves assertions out, so make sram-gating-sim runs the same
+# cases in the simulator with the wrappers' assertions live.
+.PHONY: sram-gating-bench
+sram-gating-bench: sram-gating-bench-rfu_bank sram-gating-bench-rfu_top
+sram-gating-bench-%: sram-gating-src
+	signoff run signoff/$*_sram_gating.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*_sram_gating.bench
+
+include tools/sram_gating_sim.mk

@@ -1,8 +1,9 @@
 # Timing repair on the global routes, before detailed routing
 #
-# The grade's top skips the repair of the global-route step. At 909 ps its
-# design repair buffered about 10,500 nets into and over the partitions
-# against crosstalk, which no limit asks for, and routing then overflowed
+# The tops of the 1.1 GHz grade and of release 1.5 skip the repair of the
+# global-route step. With their partitions' views its design repair buffered
+# thousands of nets into and over the partitions against crosstalk (about
+# 10,500 in the grade), which no limit asks for, and routing then overflowed
 # (GRT-0232). Without it the routed top had no slew or capacitance
 # violation, so only the timing repair is kept, here.
 set_dont_use $::env(DONT_USE_CELLS)

@@ -85,6 +85,22 @@ RELEASES = {
     },
 }
 
+# Release 1.5 has two parts, each laid out again from the SRAM gating copy in
+# a folder of its own: the 1.0 GHz part (1.5) and the 1.1 GHz grade
+# (1.5-1100mhz). The grade's part keeps the grade's constraints.
+for name, part, suffix in (("1.5", "sram_gating", "_sram_gating"), ("1.5-1100mhz", "1100mhz_sram_gating", "_1100mhz")):
+    home = f"build/part_{part}"
+    RELEASES[name] = {
+        "runs": {level: f"{level}_{part}" for level in LEVELS},
+        "variants": {level: "spare_cells" for level in LEVELS},
+        "layouts": home,
+        "gds": f"{home}/rfu_top/pnr/results/asap7/rfu_top/spare_cells/6_final.gds",
+        "views": {level: f"{home}/eco/spare_cells/{level}/views" for level in LEVELS},
+        "typical": {level: f"{home}/eco/spare_cells/{level}/views/{level}_typical.lib" for level in PARTITIONS},
+        "spares": True,
+        "sdc_suffix": suffix,
+    }
+
 
 def sha256(path):
     digest = hashlib.sha256()
