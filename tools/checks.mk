@@ -16,12 +16,15 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # flow files stay those of variant base. Release 1.2 adds spare cells to every
 # level (variant spare_cells). Release 1.3 changes the bank's metal only
 # (variant error_source); its front end is that of 1.2, and its top is the
-# 1.2 top with the 1.3 bank's GDS. Release 1.4, the default, is the 1.1 GHz
-# grade, every level laid out again with spare cells (variant spare_cells in
-# build/grade_1100mhz). The top's DEF is the one that its sign-off
+# 1.2 top with the 1.3 bank's GDS. Release 1.4 is the 1.1 GHz grade, every
+# level laid out again with spare cells (variant spare_cells in
+# build/grade_1100mhz). Release 1.5, the default, is the SRAM gating copy laid
+# out again in both parts, 1.5 at 1.0 GHz (build/part_sram_gating) and
+# 1.5-1100mhz for the grade (build/part_1100mhz_sram_gating), each with its
+# own constraints and the check of the SRAM clock gates. The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
-OWN_RELEASE ?= 1.4
+OWN_RELEASE ?= 1.5
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
 own_run_rfu_frontend := rfu_frontend
 own_variant_rfu_frontend := base

@@ -1,5 +1,6 @@
 # Hand-off views of every level of the release OWN_RELEASE, gathered in
-# build/handoff/RELEASE with a manifest
+# build/handoff/RELEASE with a manifest. Release 1.5 hands off both parts,
+# build/handoff/1.5 and build/handoff/1.5-1100mhz.
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff/$(OWN_RELEASE)
@@ -7,7 +8,7 @@ HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff-work/$(OWN_RELEASE)
 HANDOFF_FLAT = $(OWN_BUILD)/flat
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/flow/scripts
 
-.PHONY: handoff handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index \
+.PHONY: handoff handoff-release handoff-layouts handoff-flat-timing pnr-rfu_top-views pnr-rfu_top-views-error_index \
   pnr-rfu_top-views-spare_cells pnr-rfu_top-views-error_source
 
 # Abstract and timing views of the whole top for the chip's floorplan, written
@@ -134,7 +135,12 @@ handoff-flat-timing: handoff-layouts
 	  $$(test "$$source" = signoff || echo own_from_signoff=) > $(HANDOFF_WORK)/flat-timing.log 2>&1 || true
 	grep "^flat-timing" $(HANDOFF_WORK)/flat-timing.log
 
-handoff: handoff-flat-timing workload-log
+handoff: handoff-release
+ifeq ($(OWN_RELEASE),1.5)
+	$(MAKE) --no-print-directory OWN_RELEASE=1.5-1100mhz handoff-release
+endif
+
+handoff-release: handoff-flat-timing workload-log
 	python3 $(HANDOFF_SCRIPTS)/port_budgets.py \
 	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level)$(OWN_SDC_SUFFIX).$(mode).sdc)) \
 	  > $(HANDOFF_WORK)/port_budgets.csv

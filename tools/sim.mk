@@ -25,7 +25,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 # of the ECO copy, which reads the test cases written again by the patched
 # model, releases 1.3 and 1.4 that of the error source copy, and both parts
 # of release 1.5 that of the SRAM gating copy.
-OWN_RELEASE ?= 1.4
+OWN_RELEASE ?= 1.5
 WORKLOAD_ON ?= final
 WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)/$(OWN_RELEASE)
 WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log

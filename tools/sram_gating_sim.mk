@@ -24,14 +24,14 @@ $(SRAM_GATING_SIM)/bank.f: $(SRAM_GATING_BANK_DESIGN)
 	printf '%s\n' $(SRAM_GATING_SRC)/tb/rfu_bank_tb.sv "-v $(SIM_CELLS)" >> $@
 
 # Each run passes only on BENCH PASS as its last line, with no failed assertion
-$(addprefix sram-gating-sim-,$(SRAM_GATING_RUNS)): sram-gating-sim-%: sram-gating-src $(SRAM_GATING_SIM)/top.f
+$(addprefix sram-gating-sim-,$(SRAM_GATING_RUNS)): sram-gating-sim-%: sram-gating-src error-source-src $(SRAM_GATING_SIM)/top.f
 	poppy sim -f $(SRAM_GATING_SIM)/top.f --top rfu_tb --seed 1 --threads 2 +test=$* \
 	  > $(SRAM_GATING_SIM)/$*.log 2>&1 || { tail -20 $(SRAM_GATING_SIM)/$*.log; exit 1; }
 	@! grep -q 'assertion failed' $(SRAM_GATING_SIM)/$*.log || { echo "$@: assertion failed"; exit 1; }
 	@tail -1 $(SRAM_GATING_SIM)/$*.log | grep -qx 'BENCH PASS' || { echo "$@: no BENCH PASS"; tail -20 $(SRAM_GATING_SIM)/$*.log; exit 1; }
 	@echo "$@: BENCH PASS"
 
-$(addprefix sram-gating-bank-,$(SRAM_GATING_BANK_RUNS)): sram-gating-bank-%: sram-gating-src $(SRAM_GATING_SIM)/bank.f
+$(addprefix sram-gating-bank-,$(SRAM_GATING_BANK_RUNS)): sram-gating-bank-%: sram-gating-src error-source-src $(SRAM_GATING_SIM)/bank.f
 	poppy sim -f $(SRAM_GATING_SIM)/bank.f --top rfu_bank_tb --seed 1 --threads 2 $(if $(filter random,$*),+seed=1,+test=$*) \
 	  > $(SRAM_GATING_SIM)/bank.$*.log 2>&1 || { tail -20 $(SRAM_GATING_SIM)/bank.$*.log; exit 1; }
 	@! grep -q 'assertion failed' $(SRAM_GATING_SIM)/bank.$*.log || { echo "$@: assertion failed"; exit 1; }
@@ -45,7 +45,7 @@ $(addprefix sram-gating-bank-,$(SRAM_GATING_BANK_RUNS)): sram-gating-bank-%: sra
 # (tests/cases/sram_gating_open_gate.patch) the check that other edges are
 # blocked
 SRAM_GATING_BAD_COPIES := missed_access:read_clock_passed open_gate:write_clock_blocked
-sram-gating-assert-check: sram-gating-src $(SRAM_GATING_SIM)/top.f
+sram-gating-assert-check: sram-gating-src error-source-src $(SRAM_GATING_SIM)/top.f
 	@failed=""; \
 	for copy in $(SRAM_GATING_BAD_COPIES); do \
 	  name=$${copy%%:*}; expected=$${copy##*:}; work=$(SRAM_GATING_BUILD)/$$name; \
