@@ -50,16 +50,18 @@ ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. Release 1.4, the default,
-# is the 1.1 GHz grade: release 1.3's function laid out again at every level
-# for a 909 ps clock, whose pins and outlines are held to release 1.3's, so
-# 1.3 is built first. Release 1.3 is release 1.2 with the error source ECO
+# reads the partitions' reports) and the own checks. Release 1.5, the default,
+# is both parts (1.0 GHz and the 1.1 GHz grade) laid out again from the copy
+# whose SRAM clock pins are gated, held to release 1.3's pins and outlines.
+# Release 1.4 is the 1.1 GHz grade: release 1.3's function laid out again at
+# every level for a 909 ps clock, whose pins and outlines are held to release
+# 1.3's, so 1.3 is built first for both. Release 1.3 is release 1.2 with the error source ECO
 # made from the bank's spare cells in metal and vias only. Release 1.2 is
 # release 1.1 with spare cells added to the routed layout of every level.
 # Release 1.1 is release 1.0 with the error index ECO applied to the routed
-# bank. SIGNOFF_RELEASE = 1.0 to 1.3 runs that release's configurations on its
+# bank. SIGNOFF_RELEASE = 1.0 to 1.4 runs that release's configurations on its
 # layouts. SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
-SIGNOFF_RELEASE ?= 1.4
+SIGNOFF_RELEASE ?= 1.5
 SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
 signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
@@ -318,7 +320,7 @@ sram-gating-src:
 # cases in the simulator with the wrappers' assertions live.
 .PHONY: sram-gating-bench
 sram-gating-bench: sram-gating-bench-rfu_bank sram-gating-bench-rfu_top
-sram-gating-bench-%: sram-gating-src
+sram-gating-bench-%: sram-gating-src error-source-src
 	signoff run signoff/$*_sram_gating.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*_sram_gating.bench
 
 include tools/sram_gating_sim.mk

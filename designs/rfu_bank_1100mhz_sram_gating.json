@@ -52,18 +52,18 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/sram_gating/src/tests/cases/workload.hex",
-      "build/eco/sram_gating/src/tests/cases/bucket_forwarding.hex",
-      "build/eco/sram_gating/src/tests/cases/drain_interval.hex",
-      "build/eco/sram_gating/src/tests/cases/ecc_inject.hex",
-      "build/eco/sram_gating/src/tests/cases/config_tables.hex",
-      "build/eco/sram_gating/src/tests/cases/reset_mid_traffic.hex",
-      "build/eco/sram_gating/src/tests/cases/reset_random_start.hex",
-      "build/eco/sram_gating/src/tests/cases/set_pending_age.hex",
-      "build/eco/sram_gating/src/tests/cases/bucket_ages.hex",
-      "build/eco/sram_gating/src/tests/cases/bucket_age_steps.hex",
-      "build/eco/sram_gating/src/tests/cases/random_mixed.hex",
-      "build/eco/sram_gating/src/tests/cases/pipeline_sequences.hex"
+      "build/eco/error_source/src/tests/cases/workload.hex",
+      "build/eco/error_source/src/tests/cases/bucket_forwarding.hex",
+      "build/eco/error_source/src/tests/cases/drain_interval.hex",
+      "build/eco/error_source/src/tests/cases/ecc_inject.hex",
+      "build/eco/error_source/src/tests/cases/config_tables.hex",
+      "build/eco/error_source/src/tests/cases/reset_mid_traffic.hex",
+      "build/eco/error_source/src/tests/cases/reset_random_start.hex",
+      "build/eco/error_source/src/tests/cases/set_pending_age.hex",
+      "build/eco/error_source/src/tests/cases/bucket_ages.hex",
+      "build/eco/error_source/src/tests/cases/bucket_age_steps.hex",
+      "build/eco/error_source/src/tests/cases/random_mixed.hex",
+      "build/eco/error_source/src/tests/cases/pipeline_sequences.hex"
     ],
     "seconds": 20,
     "plusargs": [
