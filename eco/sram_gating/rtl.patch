@@ -10,7 +10,7 @@ diff -ruN a/rtl/rfu_bucket_ram.sv b/rtl/rfu_bucket_ram.sv
    logic [1:0] read_macro_q;
    logic [63:0] write_mask;
    logic [63:0] macro_data [MACROS];
-@@ -41,13 +43,35 @@
+@@ -41,13 +43,39 @@
    assign read_data = macro_data[read_macro_q];
  
    for (genvar m = 0; m < MACROS; m++) begin : g_macro
@@ -30,11 +30,15 @@ diff -ruN a/rtl/rfu_bucket_ram.sv b/rtl/rfu_bucket_ram.sv
 +    );
 +
 +    // A gate passes exactly the edges whose select or scan_en was high just
-+    // before them. A passed pulse is still high at the next falling edge.
-+    read_clock_passed : assert property (@(posedge clk) (read_select[m] || scan_en) |-> @(negedge clk) read_clock[m]);
-+    read_clock_blocked : assert property (@(posedge clk) !(read_select[m] || scan_en) |-> @(negedge clk) !read_clock[m]);
-+    write_clock_passed : assert property (@(posedge clk) (write_select[m] || scan_en) |-> @(negedge clk) write_clock[m]);
-+    write_clock_blocked : assert property (@(posedge clk) !(write_select[m] || scan_en) |-> @(negedge clk) !write_clock[m]);
++    // before them. A passed pulse is still high at the next falling edge. The
++    // checks are clocked on both edges because the bench build takes no
++    // property with two clocks. They skip a rising edge that follows no
++    // falling one, since a run from a random start may begin with the gate's
++    // latch closed and no event yet to open it.
++    read_clock_passed : assert property (@(clk) (!clk && $past(clk) && (read_select[m] || scan_en)) |=> read_clock[m]);
++    read_clock_blocked : assert property (@(clk) (!clk && $past(clk) && !(read_select[m] || scan_en)) |=> !read_clock[m]);
++    write_clock_passed : assert property (@(clk) (!clk && $past(clk) && (write_select[m] || scan_en)) |=> write_clock[m]);
++    write_clock_blocked : assert property (@(clk) (!clk && $past(clk) && !(write_select[m] || scan_en)) |=> !write_clock[m]);
 +
      if (BUCKETS_PER_BANK == 512) begin : g_small
        fakeregfile_64x64 u_regfile (
@@ -48,7 +52,7 @@ diff -ruN a/rtl/rfu_bucket_ram.sv b/rtl/rfu_bucket_ram.sv
          .wen_in(write_select[m]),
          .waddr_in(write_row[BUCKET_ROW_BITS-1:0]),
          .wdata_in({write_word, write_word}),
-@@ -55,11 +79,11 @@
+@@ -55,11 +83,11 @@
        );
      end else begin : g_large
        fakeregfile_128x64 u_regfile (
@@ -89,8 +93,8 @@ diff -ruN a/rtl/rfu_list_ram.sv b/rtl/rfu_list_ram.sv
 +
 +    // The gate passes exactly the edges whose chip enable or scan_en was high
 +    // just before them. A passed pulse is still high at the next falling edge.
-+    clock_passed : assert property (@(posedge clk) (chip_enable[m] || scan_en) |-> @(negedge clk) macro_clock[m]);
-+    clock_blocked : assert property (@(posedge clk) !(chip_enable[m] || scan_en) |-> @(negedge clk) !macro_clock[m]);
++    clock_passed : assert property (@(clk) (!clk && $past(clk) && (chip_enable[m] || scan_en)) |=> macro_clock[m]);
++    clock_blocked : assert property (@(clk) (!clk && $past(clk) && !(chip_enable[m] || scan_en)) |=> !macro_clock[m]);
 +  end
 +
    // Macros
@@ -155,8 +159,8 @@ diff -ruN a/rtl/rfu_member_ram.sv b/rtl/rfu_member_ram.sv
 +  // The gate passes exactly the edges whose chip enable or scan_en was high
 +  // just before them, and a write never comes without the chip enable. A
 +  // passed pulse is still high at the next falling edge.
-+  clock_passed : assert property (@(posedge clk) (chip_enable || macro_write || scan_en) |-> @(negedge clk) macro_clock);
-+  clock_blocked : assert property (@(posedge clk) !(chip_enable || scan_en) |-> @(negedge clk) !macro_clock);
++  clock_passed : assert property (@(clk) (!clk && $past(clk) && (chip_enable || macro_write || scan_en)) |=> macro_clock);
++  clock_blocked : assert property (@(clk) (!clk && $past(clk) && !(chip_enable || scan_en)) |=> !macro_clock);
 +
 +  fakeram_256x64 u_ram (
 +    .clk(macro_clock),
