@@ -315,9 +315,8 @@ sram-gating-src:
 	python3 -B $$copy/model/rfu_cases.py --out $$copy/tests/cases > /dev/null && \
 	rsync -rc --delete $$copy/ $(SRAM_GATING_SRC)/; status=$$?; rm -rf $$copy; exit $$status
 
-# Design and bench checks of the copy at the bank and the top. Sign-off's
-# bench build leaves assertions out, so make sram-gating-sim runs the same
-# cases in the simulator with the wrappers' assertions live.
+# Design and bench checks of the copy at the bank and the top, with the
+# wrappers' assertions live, as in make sram-gating-sim
 .PHONY: sram-gating-bench
 sram-gating-bench: sram-gating-bench-rfu_bank sram-gating-bench-rfu_top
 sram-gating-bench-%: sram-gating-src error-source-src

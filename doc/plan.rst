@@ -1587,9 +1587,13 @@ Evidence that the function is unchanged
   before which its macro's enable or ``scan_en`` was high: a passed pulse is
   still high at the next falling edge, and a blocked one is not. The member
   table's check also fails a write enable without the chip enable. The
-  assertions are live in the four-state simulator's RTL runs. Sign-off builds
-  its Verilator bench without assertions, and the netlists have no wrappers,
-  so neither evaluates them. Two bad copies must fail them in the forwarding
+  assertions are live in every RTL run, sign-off's bench runs and the
+  four-state simulator's alike. The netlists have no wrappers, so the gate
+  runs do not evaluate them. The checks are clocked on both edges of ``clk``
+  (sign-off's bench build takes no property with two clocks) and skip a
+  rising edge that follows no falling one, since a run from a random start
+  can begin with a gate's latch closed before any event has opened it. Two
+  bad copies must fail them in the forwarding
   case (``make sram-gating-assert-check``): one whose read gates stay shut
   when a read meets a write-back to the same register file
   (``tests/cases/sram_gating_missed_access.patch``), and one whose write gates
