@@ -221,6 +221,29 @@ grade-image:
 	  $(OPENROAD_VIEWER) -exit -no_splash -gui flow/rfu_top/layout_image.tcl > $(GRADE_HOME)/layout_top.log 2>&1
 	convert $(GRADE_HOME)/layout_top.png -resize 480x480 doc/layout_top_1100mhz.png
 
+# Pictures of release 1.5: the routed top of the 1.0 GHz part, and its bank
+# with each SRAM clock pin's gate, buffer and gated nets highlighted, over the
+# die and over the first pair of register files
+GATING_PART_HOME := build/part_sram_gating
+GATING_TOP_DEF := $(GATING_PART_HOME)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+GATING_BANK_DEF := $(GATING_PART_HOME)/rfu_bank/pnr/results/asap7/rfu_bank/spare_cells/6_final.def
+.PHONY: sram-gating-images
+sram-gating-images: part-sram_gating-layouts
+	mkdir -p $(GATING_PART_HOME)/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(GATING_TOP_DEF) IMAGE=$(GATING_PART_HOME)/images/top.png \
+	  PARTITION_LEFS="$(foreach level,rfu_frontend rfu_bank,$(abspath $(GATING_PART_HOME))/eco/spare_cells/$(level)/views/$(level).lef)" \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui flow/rfu_top/layout_image.tcl > $(GATING_PART_HOME)/images/top.log 2>&1
+	for view in die pins; do \
+	  case $$view in die) area="";; pins) area="36 58 66 73";; esac; \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(GATING_BANK_DEF) IMAGE=$(GATING_PART_HOME)/images/bank_$$view.png \
+	    AREA="$$area" $(OPENROAD_VIEWER) -exit -no_splash -gui eco/sram_gating/gate_image.tcl \
+	    > $(GATING_PART_HOME)/images/bank_$$view.log 2>&1 || exit 1; \
+	  grep -qx "gates highlighted: 9" $(GATING_PART_HOME)/images/bank_$$view.log || exit 1; \
+	done
+	convert $(GATING_PART_HOME)/images/top.png -resize 480x480 doc/layout_top_sram_gating.png
+	convert $(GATING_PART_HOME)/images/bank_die.png -resize 640x640 -colors 64 doc/layout_bank_sram_gating.png
+	convert $(GATING_PART_HOME)/images/bank_pins.png -resize 640x640 -colors 64 doc/layout_bank_sram_gating_pins.png
+
 # Placed cells of each level and of the whole unit, from the sign-off runs'
 # DEFs of the release
 .PHONY: cell-counts

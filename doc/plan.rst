@@ -1604,7 +1604,9 @@ Evidence that the function is unchanged
   the copy is refused unless the gate opens on the very net of the SRAM's
   enable pin (``ren_in``, ``wen_in`` or ``ce_in``). The proof therefore also
   shows that each gate opens on exactly the enable of the ungated SRAM. The
-  same proof on the bank of the missed-access copy must find the difference.
+  same chain must fail on the bank of the missed-access copy, and it does so
+  before the proof: that copy's read gates open on another net than the
+  register files' read enables, so the copy is refused.
   The gates' pulses are left to the assertions and to sign-off's timing.
 
 The cases have no access in the cycle in which ``scan_en`` falls, and the
