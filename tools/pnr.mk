@@ -34,7 +34,7 @@ pnr_before_final := route
 # Hook scripts read by each stage
 pnr_hooks_floorplan := pins.tcl macros.tcl pdn.tcl scan_swap.tcl
 pnr_hooks_place := scan_stitch.tcl vt_plan.tcl place_checks.tcl
-pnr_hooks_cts := cts_repair.tcl vt_plan.tcl
+pnr_hooks_cts := cts_repair.tcl vt_plan.tcl $(if $(findstring sram_gating,$(GRADE)),cts_sram_gates.tcl)
 pnr_hooks_grt :=
 pnr_hooks_route :=
 pnr_hooks_final :=
