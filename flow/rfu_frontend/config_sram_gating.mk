@@ -7,3 +7,9 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # and overshoot that the 1.1 GHz grade met, and flat timing reads hold inside
 # a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 20
+
+# Clock tree
+# The tree builder hangs the SRAM clock gates on a long first-level net, whose
+# slew at the gates' clock pins read up to 66 ps at SS in flat timing. Each
+# group of gates gets a clock buffer of its own beside it after the tree.
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_sram_gates.tcl
