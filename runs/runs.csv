@@ -67,3 +67,16 @@ grade-3,rfu_top,signoff,0.0423,0,0.0107,12 tracks,0,46650,"every check but the r
 release-1.4,rfu_bank,signoff,0.0612,0,0.0106,4 tracks,0,4626,"make signoff --release from a clean checkout of d69a699: rfu_bank_1100mhz SIGNOFF PASS; DEFs equal to run grade-3's"
 release-1.4,rfu_frontend,signoff,0.0595,0,0.0100,67 tracks,0,7092,"make signoff --release from a clean checkout of d69a699: rfu_frontend_1100mhz SIGNOFF PASS"
 release-1.4,rfu_top,signoff,0.0423,0,0.0107,12 tracks,0,46650,"make signoff --release from a clean checkout of d69a699: rfu_top_1100mhz SIGNOFF PASS; own checks PASS; 1.0 to 1.2 hashes equal; hand-off of 40 files"
+sram-gating-1,rfu_frontend,signoff,0.0893,0,0.0048,40 tracks,0,7004,"1.0 GHz part, first front end: every check but the record passed; hold +4.8 ps at desc_valid, under the plan's +8 ps; laid out again with a hold margin of 20 ps"
+sram-gating-1,rfu_bank,signoff,0.0962,0,0.0088,1 tracks,0,4676,"1.0 GHz part, first layout: SIGNOFF PASS with --record; 31.48 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-1,rfu_frontend,signoff,0.0865,0,0.0118,41 tracks,0,7041,"1.0 GHz part, second front end with a hold margin of 20 ps: SIGNOFF PASS with --record; 20.40 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-1,rfu_top,signoff,0.0541,0,0.0106,9 tracks,0,46566,"1.0 GHz part, first layout: SIGNOFF PASS with --record; 151.39 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-1,rfu_bank,signoff,0.0421,0,0.0111,3 tracks,0,4643,"1.1 GHz part, first layout: SIGNOFF PASS with --record; 34.48 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-1,rfu_frontend,signoff,0.0579,0,0.0133,120 tracks,0,7054,"1.1 GHz part, first layout: SIGNOFF PASS with --record; 22.48 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-1,rfu_top,signoff,0.0819,0,0.0091,9 tracks,0,46556,"1.1 GHz part, first layout: SIGNOFF PASS with --record; 165.99 mW; own flat timing failed the clock-pin slew at SS at the SRAM gates"
+sram-gating-2,rfu_bank,signoff,0.0966,0,0.0116,7 tracks,0,4675,"1.0 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 31.49 mW"
+sram-gating-2,rfu_frontend,signoff,0.0873,0,0.0073,32 tracks,0,7035,"1.0 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 20.40 mW"
+sram-gating-2,rfu_top,signoff,0.1073,0,0.0140,6 tracks,0,46578,"1.0 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 151.53 mW"
+sram-gating-2,rfu_bank,signoff,0.0506,0,0.0107,1 tracks,0,4658,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 34.54 mW"
+sram-gating-2,rfu_frontend,signoff,0.0582,0,0.0154,80 tracks,0,7039,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 22.43 mW"
+sram-gating-2,rfu_top,signoff,0.0456,0,0.0074,7 tracks,0,46572,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 166.24 mW"

@@ -31,6 +31,22 @@ rfu_bank_1100mhz,setup_slack_ns,0.061191
 rfu_bank_1100mhz,synth_cells,16855
 rfu_bank_1100mhz,timed_endpoints,18480
 rfu_bank_1100mhz,wire_length_um,102815
+rfu_bank_1100mhz_sram_gating,bench_descriptors_per_cycle,1
+rfu_bank_1100mhz_sram_gating,bench_latency_cycles,16
+rfu_bank_1100mhz_sram_gating,bench_latency_spread_cycles,0
+rfu_bank_1100mhz_sram_gating,bench_lookups_per_cycle,4
+rfu_bank_1100mhz_sram_gating,cell_area_um2,2832.38
+rfu_bank_1100mhz_sram_gating,core_area_um2,7646.04
+rfu_bank_1100mhz_sram_gating,die_area_um2,8037.6
+rfu_bank_1100mhz_sram_gating,excepted_endpoints,0
+rfu_bank_1100mhz_sram_gating,exceptions,1
+rfu_bank_1100mhz_sram_gating,hold_slack_ns,0.010667
+rfu_bank_1100mhz_sram_gating,period_ns,0.909
+rfu_bank_1100mhz_sram_gating,power_mw,34.543
+rfu_bank_1100mhz_sram_gating,setup_slack_ns,0.050624
+rfu_bank_1100mhz_sram_gating,synth_cells,16847
+rfu_bank_1100mhz_sram_gating,timed_endpoints,18507
+rfu_bank_1100mhz_sram_gating,wire_length_um,105865
 rfu_bank_error_index,bench_descriptors_per_cycle,1
 rfu_bank_error_index,bench_latency_cycles,16
 rfu_bank_error_index,bench_latency_spread_cycles,0
@@ -79,6 +95,22 @@ rfu_bank_spare_cells,setup_slack_ns,0.032565
 rfu_bank_spare_cells,synth_cells,17517
 rfu_bank_spare_cells,timed_endpoints,15014
 rfu_bank_spare_cells,wire_length_um,102016
+rfu_bank_sram_gating,bench_descriptors_per_cycle,1
+rfu_bank_sram_gating,bench_latency_cycles,16
+rfu_bank_sram_gating,bench_latency_spread_cycles,0
+rfu_bank_sram_gating,bench_lookups_per_cycle,4
+rfu_bank_sram_gating,cell_area_um2,2849.28
+rfu_bank_sram_gating,core_area_um2,7646.04
+rfu_bank_sram_gating,die_area_um2,8037.6
+rfu_bank_sram_gating,excepted_endpoints,0
+rfu_bank_sram_gating,exceptions,1
+rfu_bank_sram_gating,hold_slack_ns,0.011557
+rfu_bank_sram_gating,period_ns,1
+rfu_bank_sram_gating,power_mw,31.4867
+rfu_bank_sram_gating,setup_slack_ns,0.096591
+rfu_bank_sram_gating,synth_cells,17172
+rfu_bank_sram_gating,timed_endpoints,18507
+rfu_bank_sram_gating,wire_length_um,101803
 rfu_frontend,bench_descriptors_per_cycle,1
 rfu_frontend,bench_latency_cycles,16
 rfu_frontend,bench_latency_spread_cycles,0
@@ -111,6 +143,22 @@ rfu_frontend_1100mhz,setup_slack_ns,0.059548
 rfu_frontend_1100mhz,synth_cells,6264
 rfu_frontend_1100mhz,timed_endpoints,9136
 rfu_frontend_1100mhz,wire_length_um,130813
+rfu_frontend_1100mhz_sram_gating,bench_descriptors_per_cycle,1
+rfu_frontend_1100mhz_sram_gating,bench_latency_cycles,16
+rfu_frontend_1100mhz_sram_gating,bench_latency_spread_cycles,0
+rfu_frontend_1100mhz_sram_gating,bench_lookups_per_cycle,4
+rfu_frontend_1100mhz_sram_gating,cell_area_um2,1420.73
+rfu_frontend_1100mhz_sram_gating,core_area_um2,12561.5
+rfu_frontend_1100mhz_sram_gating,die_area_um2,13127.2
+rfu_frontend_1100mhz_sram_gating,excepted_endpoints,0
+rfu_frontend_1100mhz_sram_gating,exceptions,1
+rfu_frontend_1100mhz_sram_gating,hold_slack_ns,0.015415
+rfu_frontend_1100mhz_sram_gating,period_ns,0.909
+rfu_frontend_1100mhz_sram_gating,power_mw,22.4322
+rfu_frontend_1100mhz_sram_gating,setup_slack_ns,0.058195
+rfu_frontend_1100mhz_sram_gating,synth_cells,6262
+rfu_frontend_1100mhz_sram_gating,timed_endpoints,9148
+rfu_frontend_1100mhz_sram_gating,wire_length_um,131137
 rfu_frontend_spare_cells,bench_descriptors_per_cycle,1
 rfu_frontend_spare_cells,bench_latency_cycles,16
 rfu_frontend_spare_cells,bench_latency_spread_cycles,0
@@ -127,6 +175,22 @@ rfu_frontend_spare_cells,setup_slack_ns,0.068337
 rfu_frontend_spare_cells,synth_cells,6204
 rfu_frontend_spare_cells,timed_endpoints,7618
 rfu_frontend_spare_cells,wire_length_um,129506
+rfu_frontend_sram_gating,bench_descriptors_per_cycle,1
+rfu_frontend_sram_gating,bench_latency_cycles,16
+rfu_frontend_sram_gating,bench_latency_spread_cycles,0
+rfu_frontend_sram_gating,bench_lookups_per_cycle,4
+rfu_frontend_sram_gating,cell_area_um2,1417.15
+rfu_frontend_sram_gating,core_area_um2,12561.5
+rfu_frontend_sram_gating,die_area_um2,13127.2
+rfu_frontend_sram_gating,excepted_endpoints,0
+rfu_frontend_sram_gating,exceptions,1
+rfu_frontend_sram_gating,hold_slack_ns,0.00729
+rfu_frontend_sram_gating,period_ns,1
+rfu_frontend_sram_gating,power_mw,20.3962
+rfu_frontend_sram_gating,setup_slack_ns,0.087332
+rfu_frontend_sram_gating,synth_cells,6207
+rfu_frontend_sram_gating,timed_endpoints,9148
+rfu_frontend_sram_gating,wire_length_um,126112
 rfu_top,bench_descriptors_per_cycle,1
 rfu_top,bench_latency_cycles,16
 rfu_top,bench_latency_spread_cycles,0
@@ -159,6 +223,22 @@ rfu_top_1100mhz,setup_slack_ns,0.042348
 rfu_top_1100mhz,synth_cells,5412
 rfu_top_1100mhz,timed_endpoints,13521
 rfu_top_1100mhz,wire_length_um,102710
+rfu_top_1100mhz_sram_gating,bench_descriptors_per_cycle,1
+rfu_top_1100mhz_sram_gating,bench_latency_cycles,16
+rfu_top_1100mhz_sram_gating,bench_latency_spread_cycles,0
+rfu_top_1100mhz_sram_gating,bench_lookups_per_cycle,4
+rfu_top_1100mhz_sram_gating,cell_area_um2,1293.95
+rfu_top_1100mhz_sram_gating,core_area_um2,59772
+rfu_top_1100mhz_sram_gating,die_area_um2,60855
+rfu_top_1100mhz_sram_gating,excepted_endpoints,0
+rfu_top_1100mhz_sram_gating,exceptions,1
+rfu_top_1100mhz_sram_gating,hold_slack_ns,0.007353
+rfu_top_1100mhz_sram_gating,period_ns,0.909
+rfu_top_1100mhz_sram_gating,power_mw,166.237
+rfu_top_1100mhz_sram_gating,setup_slack_ns,0.045624
+rfu_top_1100mhz_sram_gating,synth_cells,5412
+rfu_top_1100mhz_sram_gating,timed_endpoints,13521
+rfu_top_1100mhz_sram_gating,wire_length_um,102937
 rfu_top_error_index,bench_descriptors_per_cycle,1
 rfu_top_error_index,bench_latency_cycles,16
 rfu_top_error_index,bench_latency_spread_cycles,0
@@ -207,3 +287,19 @@ rfu_top_spare_cells,setup_slack_ns,0.123878
 rfu_top_spare_cells,synth_cells,5410
 rfu_top_spare_cells,timed_endpoints,11168
 rfu_top_spare_cells,wire_length_um,113111
+rfu_top_sram_gating,bench_descriptors_per_cycle,1
+rfu_top_sram_gating,bench_latency_cycles,16
+rfu_top_sram_gating,bench_latency_spread_cycles,0
+rfu_top_sram_gating,bench_lookups_per_cycle,4
+rfu_top_sram_gating,cell_area_um2,1300.68
+rfu_top_sram_gating,core_area_um2,59772
+rfu_top_sram_gating,die_area_um2,60855
+rfu_top_sram_gating,excepted_endpoints,0
+rfu_top_sram_gating,exceptions,1
+rfu_top_sram_gating,hold_slack_ns,0.014035
+rfu_top_sram_gating,period_ns,1
+rfu_top_sram_gating,power_mw,151.531
+rfu_top_sram_gating,setup_slack_ns,0.107319
+rfu_top_sram_gating,synth_cells,5410
+rfu_top_sram_gating,timed_endpoints,13521
+rfu_top_sram_gating,wire_length_um,103432
