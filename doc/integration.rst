@@ -633,3 +633,49 @@ with the 909 ps SDC files of every level, and ``OWN_RELEASE=1.3`` still
 writes the 1.0 GHz part's. Both parts build from one checkout: ``make
 signoff`` signs off release 1.4 and ``make signoff SIGNOFF_RELEASE=1.3`` the
 1.0 GHz part.
+
+Release 1.5: SRAM clock gating
+------------------------------
+
+Release 1.5 is the unit of both parts with the clock pin of every SRAM macro
+behind a clock gate of its own, opened by the macro's own enable. It drops
+in where releases 1.3 and 1.4 sit: the outline, the pins (name, layer, shape
+and place), the port sides, the keep-out, the port budgets, the latency of
+16 cycles on every bank and one descriptor and four lookups a cycle are
+those of the part it replaces. Sign-off's frozen check holds each level's
+ports, pins, pin order and outline to release 1.3's final DEF, and the
+partitions' LEF files equal 1.3's in outline and pins.
+
+Nothing changes at the ports. Inside, each SRAM clock pin now toggles only
+in the cycles in which its macro is read or written, or while ``scan_en`` is
+high. In shift the gates are open and the macros' enables are held low, as
+before, so shift never reads or writes a memory. Every level has new base
+layers, netlists, SPEF and views, and new spare clusters placed by the rule
+of release 1.2, every spare free. The scan chains have the lengths of
+release 1.4 (see Release 1.4) in both parts, bank chains 0 and 1 with 1,703
+and 1,704 cells, so the 1.0 GHz part's bank patterns differ from 1.3's, and
+the order of cells in a chain must be read from the final netlist of each
+part.
+
+In the 1.0 GHz part of release 1.5 the ``shift`` constraints leave
+``scan_en`` free, as the grade's do, so its paths into scan enables, clock
+gates and SRAM enables are timed at 10 ns with the budgets of the table under
+Port budgets. The part's other constraints are those of release 1.3.
+
+=============================  ===================  ===================
+Level (workload, TT)           1.0 GHz part         1.1 GHz part
+=============================  ===================  ===================
+bank                           31.5 mW (51.0)       34.5 mW (56.1)
+front end                      20.4 mW (29.7)       22.4 mW (32.6)
+=============================  ===================  ===================
+
+The figures in brackets are those of releases 1.3 and 1.4. The run record
+release-1.5 gives the top's figures, the IR drop of every level and the
+scan chains.
+
+``make handoff`` writes release 1.5's views of the 1.0 GHz part to
+``build/handoff/1.5`` and those of the 1.1 GHz part to
+``build/handoff/1.5-1100mhz``, each with its own SDC files, netlists, SPEF,
+spare-cell lists and manifest. ``make signoff`` signs off both parts of
+release 1.5, and ``SIGNOFF_RELEASE=1.4`` and ``1.3`` still build and sign off
+the earlier parts.

@@ -1645,6 +1645,29 @@ checkout. Their sign-off configurations are ``rfu_{bank,frontend,top}_sram_gatin
 (with the 1.0 GHz limits) and ``rfu_{bank,frontend,top}_1100mhz_sram_gating``
 (with the grade's).
 
+First layouts
+~~~~~~~~~~~~~
+
+The tree builder takes the gates as ordinary sinks. In the first layouts it
+hung every SRAM gate of a partition on one of the tree's first nets, with
+two branch buffers, along the whole macro edge (about 100 um in a bank and
+150 um in the front end), and flat timing read up to 66 ps of slew at the
+gates' clock pins at SS, over the limit of 60 ps. Release 1.3 had given each
+SRAM clock pin a leaf buffer of its own. A step after the tree
+(``flow/scripts/cts_sram_gates.tcl``) now gives each group of gates within
+15 um of each other a BUFx12 at the group's centre, on the same net: five in
+a bank (the member table, and the read and write gates of each register
+file) and four in the front end. The gates' clock pins then read under 20 ps
+of slew on the flow's parasitics, and their clock comes one buffer (about
+38 ps at SS) later. The SRAM pins of a bank arrive at about 200 ps at SS,
+where the registers arrive at 266 to 319 ps, so the SRAMs keep most of their
+early clock and the enables keep more than +170 ps of setup at SS
+(run sram-gating-2).
+
+The 1.0 GHz front end takes the grade's hold margin of 20 ps (release 1.4,
+cause E), because its first layout signed off at +4.8 ps from
+``desc_valid``.
+
 Targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
