@@ -1619,8 +1619,10 @@ What stays
 
 Outlines, pins, port sides and the keep-out; macro places (no report asks
 for a move); the power grid; the clock tree's structure and settings, with
-the gates as its only new sinks; scan chains and ports; latency 16 on every
-bank; one descriptor and four lookups a cycle; the 1.1 GHz grade's settings;
+the gates as its only new sinks (the first layouts added a clock buffer for
+each group of gates, below); scan chains and ports; latency 16 on every
+bank; one descriptor and four lookups a cycle; the 1.1 GHz grade's settings
+(the 1.0 GHz front end takes the grade's hold margin, below);
 free spare clusters by the 1.2 rule, every spare free. Sign-off's frozen check
 holds each level's ports, pins, pin order and outline to release 1.3's final
 DEF, and the partitions' LEFs are compared with 1.3's.
