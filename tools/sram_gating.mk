@@ -115,13 +115,14 @@ sram-gating-equiv-bad: sram-gating-src error-source-src
 	else echo "sram-gating-equiv-bad: FAIL (exit $$status, where a difference was expected)"; exit 1; fi
 
 # Function checks of release 1.5 for make signoff: every run of the copy in
-# the simulator with the assertions live, the assertions and the proof seen
+# the simulator with the assertions live, the wrappers' own bench with its
+# two bad copies, the assertions and the proof seen
 # failing on the copy that misses accesses, the proofs against the 1.3 copy,
 # and the gate check on bad copies of each part's netlists
 .PHONY: sram-gating-release-checks
 sram-gating-release-checks:
 	@failed=""; \
-	for target in sram-gating-sim sram-gating-assert-check sram-gating-equiv-1.3 sram-gating-equiv-bad; do \
+	for target in sram-gating-sim sram-gating-assert-check sram-gating-hand-mutants sram-gating-equiv-1.3 sram-gating-equiv-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for release in 1.5 1.5-1100mhz; do \

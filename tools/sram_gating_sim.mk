@@ -59,3 +59,35 @@ sram-gating-assert-check: sram-gating-src error-source-src $(SRAM_GATING_SIM)/to
 	done; \
 	if [ -n "$$failed" ]; then echo "sram-gating-assert-check: FAIL ($${failed# })"; exit 1; fi; \
 	echo "sram-gating-assert-check: PASS"
+
+# The wrappers' own bench (eco/sram_gating/memory_gates_tb.sv): no macro read
+# without its enable or in shift. Two mutants of the gated wrappers survive
+# the top's bench, and each is a bad copy here that must fail this one: the
+# member table enabled in shift (tests/cases/sram_gating_member_shift_enable.patch)
+# and a list memory enabled in idle cycles (sram_gating_list_idle_enable.patch).
+SRAM_GATING_WRAPPERS := build/eco/sram_gating/wrappers
+gating_wrapper_files = $(1)/rfu_clock_gate.sv $(1)/rfu_member_ram.sv $(1)/rfu_list_ram.sv \
+  rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv eco/sram_gating/memory_gates_tb.sv -v $(SIM_CELLS)
+SRAM_GATING_HAND_MUTANTS := member_shift_enable list_idle_enable
+
+.PHONY: sram-gating-wrappers sram-gating-hand-mutants
+sram-gating-wrappers: sram-gating-src
+	@mkdir -p $(SRAM_GATING_WRAPPERS)
+	poppy sim $(call gating_wrapper_files,$(SRAM_GATING_SRC)/rtl) --top rfu_memory_gates_tb --seed 1 \
+	  > $(SRAM_GATING_WRAPPERS)/bench.log 2>&1 || { tail -20 $(SRAM_GATING_WRAPPERS)/bench.log; exit 1; }
+	@! grep -q 'assertion failed' $(SRAM_GATING_WRAPPERS)/bench.log || { echo "$@: assertion failed"; exit 1; }
+	@tail -1 $(SRAM_GATING_WRAPPERS)/bench.log | grep -qx 'BENCH PASS' || { echo "$@: no BENCH PASS"; tail -20 $(SRAM_GATING_WRAPPERS)/bench.log; exit 1; }
+	@echo "$@: BENCH PASS"
+
+sram-gating-hand-mutants: sram-gating-wrappers
+	@failed=""; \
+	for name in $(SRAM_GATING_HAND_MUTANTS); do \
+	  work=$(SRAM_GATING_WRAPPERS)/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r $(SRAM_GATING_SRC)/rtl $$work/ && \
+	  patch -s -p1 -d $$work < tests/cases/sram_gating_$$name.patch || exit 1; \
+	  poppy sim $(call gating_wrapper_files,$$work/rtl) --top rfu_memory_gates_tb --seed 1 > $$work/bench.log 2>&1; \
+	  if tail -1 $$work/bench.log | grep -qx 'BENCH PASS'; then echo "$$name: not caught"; failed="$$failed $$name"; \
+	  else echo "$$name: caught ($$(grep -c '^ERROR' $$work/bench.log) errors)"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-gating-hand-mutants: FAIL ($${failed# })"; exit 1; fi; \
+	echo "sram-gating-hand-mutants: PASS"
