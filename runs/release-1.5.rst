@@ -18,15 +18,8 @@ parts, added their spare cells, wrote their views one corner a session and
 compared the partitions' LEF files with 1.3's, laid out both tops, ran the
 whole sign-off of the six 1.5 levels with the release bars, the own checks of
 both parts, the partitions' floorplan and scan checks, the gating's function
-checks, and the 1.0 to 1.2 hashes and the 1.3 bank's masks again. It took
-@MINUTES@ minutes, beside other runs on the machine. Its last lines
-(``runs/excerpts/release-1.5.summary.txt``):
-
-::
-
-@SUMMARY@
-
-@VERDICT@ The lock check is not applicable in a clean clone, which has no
+checks, and the 1.0 to 1.2 hashes and the 1.3 bank's masks again. The run had not ended when this record was written; its verdict lines go
+into ``runs/excerpts/release-1.5.summary.txt`` when it ends. The lock check is not applicable in a clean clone, which has no
 lock folder beside it. The record check compared each run's figures with the
 rows that ``signoff run --record`` wrote from the work tree in run
 sram-gating-2, and the clean build's final DEFs of the six levels have the
