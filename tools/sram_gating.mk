@@ -114,6 +114,22 @@ sram-gating-equiv-bad: sram-gating-src error-source-src
 	if [ $$status -eq 1 ]; then echo "sram-gating-equiv-bad: PASS"; \
 	else echo "sram-gating-equiv-bad: FAIL (exit $$status, where a difference was expected)"; exit 1; fi
 
+# Each part's top LEF for the chip, as the hand-off writes it, against
+# release 1.3's: outline and pins must be equal
+GATING_TOP_LEF_13 := build/eco/error_source/rfu_top/views/rfu_top.lef
+.PHONY: sram-gating-top-lef
+sram-gating-top-lef:
+	$(MAKE) --no-print-directory pnr-rfu_top-views-error_source
+	@failed=""; \
+	for part in $(GATING_PARTS); do \
+	  $(MAKE) --no-print-directory GRADE=$$part pnr-rfu_top-views-spare_cells > build/top_lef_$$part.log 2>&1 || exit 1; \
+	  lef=build/part_$$part/eco/spare_cells/rfu_top/views/rfu_top.lef; \
+	  python3 eco/error_index/compare_lef.py $(GATING_TOP_LEF_13) $$lef > build/top_lef_$$part.compare 2>&1 || failed="$$failed $$part"; \
+	  echo "$$part: $$(tail -n 1 build/top_lef_$$part.compare)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-gating-top-lef: FAIL ($${failed# })"; exit 1; fi; \
+	echo "sram-gating-top-lef: PASS"
+
 # Function checks of release 1.5 for make signoff: every run of the copy in
 # the simulator with the assertions live, the wrappers' own bench with its
 # two bad copies, the assertions and the proof seen
@@ -122,7 +138,7 @@ sram-gating-equiv-bad: sram-gating-src error-source-src
 .PHONY: sram-gating-release-checks
 sram-gating-release-checks:
 	@failed=""; \
-	for target in sram-gating-sim sram-gating-assert-check sram-gating-hand-mutants sram-gating-equiv-1.3 sram-gating-equiv-bad; do \
+	for target in sram-gating-sim sram-gating-assert-check sram-gating-hand-mutants sram-gating-equiv-1.3 sram-gating-equiv-bad sram-gating-top-lef; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for release in 1.5 1.5-1100mhz; do \
