@@ -18,9 +18,35 @@ parts, added their spare cells, wrote their views one corner a session and
 compared the partitions' LEF files with 1.3's, laid out both tops, ran the
 whole sign-off of the six 1.5 levels with the release bars, the own checks of
 both parts, the partitions' floorplan and scan checks, the gating's function
-checks, and the 1.0 to 1.2 hashes and the 1.3 bank's masks again. The run had not ended when this record was written; its verdict lines go
-into ``runs/excerpts/release-1.5.summary.txt`` when it ends. The lock check is not applicable in a clean clone, which has no
-lock folder beside it. The record check compared each run's figures with the
+checks, and the 1.0 to 1.2 hashes and the 1.3 bank's masks again. It took
+96 minutes, beside other runs on the machine. Its last lines
+(``runs/excerpts/release-1.5.summary.txt``):
+
+::
+
+   release 1.0 start after the ECO: eco-start-check: PASS
+   release 1.1 start after the spare cells: spare-start-check: PASS
+   floorplan and scan targets of the sram_gating partitions: all checks pass
+   floorplan and scan targets of the 1100mhz_sram_gating partitions: all checks pass
+   SRAM gating: sram-gating-release-checks: PASS
+   release 1.2 start after the error source ECO: source-start-check: PASS
+   bank masks of 1.3 against 1.2: compare-layers: PASS (metal and vias only)
+   rfu_bank_sram_gating: SIGNOFF PASS rfu_bank_sram_gating: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_frontend_sram_gating: SIGNOFF PASS rfu_frontend_sram_gating: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_top_sram_gating: SIGNOFF PASS rfu_top_sram_gating: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   rfu_bank_1100mhz_sram_gating: SIGNOFF PASS rfu_bank_1100mhz_sram_gating: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_frontend_1100mhz_sram_gating: SIGNOFF PASS rfu_frontend_1100mhz_sram_gating: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_top_1100mhz_sram_gating: SIGNOFF PASS rfu_top_1100mhz_sram_gating: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks 1.5: own-checks: PASS
+   own checks 1.5-1100mhz: own-checks: PASS
+
+Every level of both parts passes the release bars and every own check and
+function check passes, so release 1.5 is signed off at this commit. The
+later commits change documents and records, and add two checks after the run
+(the wrappers' own bench and the top LEF comparison, both passing on these
+layouts in the work tree), and change no input of the layouts or the
+sign-off runs. The lock check is not applicable in a clean clone, which has
+no lock folder beside it. The record check compared each run's figures with the
 rows that ``signoff run --record`` wrote from the work tree in run
 sram-gating-2, and the clean build's final DEFs of the six levels have the
 same SHA-256 as the work tree's.
@@ -163,5 +189,31 @@ What was not run
 DRC ran on the command's sample of windows, and LVS traced the metal (the
 kit has no LVS deck). The SRAMs have typical-only views, so every figure
 through an SRAM, the power and the IR drop are estimates. Crosstalk is
-analysed at no level. The configurations of releases 1.4 and 1.3 were run in
-full from a clean checkout beside this run (below).
+analysed at no level. The wrappers' own bench and the comparison of each
+part's hand-off top LEF with release 1.3's (outline and 675 pins equal in
+both parts, ``make sram-gating-top-lef``) joined the release checks after
+this run and passed in the work tree on the same layouts.
+
+Releases 1.4 and 1.3 from the same checkout
+-------------------------------------------
+
+Beside this run, a second clean clone of commit 3557bfa (equal to 34f607d in
+every build input) ran ``make signoff SIGNOFF_RELEASE=1.4 SIGNOFF_JOBS=4``
+and then ``SIGNOFF_RELEASE=1.3``. Release 1.4 gave SIGNOFF PASS at every
+level and its own checks passed, in 78 minutes
+(``runs/excerpts/release-1.4.work-tree-1.5.summary.txt``):
+
+::
+
+   release 1.0 start after the ECO: eco-start-check: PASS
+   release 1.1 start after the spare cells: spare-start-check: PASS
+   floorplan and scan targets of the grade's partitions: all checks pass
+   release 1.2 start after the error source ECO: source-start-check: PASS
+   bank masks of 1.3 against 1.2: compare-layers: PASS (metal and vias only)
+   rfu_bank_1100mhz: SIGNOFF PASS rfu_bank_1100mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_frontend_1100mhz: SIGNOFF PASS rfu_frontend_1100mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_top_1100mhz: SIGNOFF PASS rfu_top_1100mhz: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks 1.4: own-checks: PASS
+
+The run of release 1.3 had not ended when this record was written.
+

@@ -80,3 +80,9 @@ sram-gating-2,rfu_top,signoff,0.1073,0,0.0140,6 tracks,0,46578,"1.0 GHz part, a 
 sram-gating-2,rfu_bank,signoff,0.0506,0,0.0107,1 tracks,0,4658,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 34.54 mW"
 sram-gating-2,rfu_frontend,signoff,0.0582,0,0.0154,80 tracks,0,7039,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 22.43 mW"
 sram-gating-2,rfu_top,signoff,0.0456,0,0.0074,7 tracks,0,46572,"1.1 GHz part, a clock buffer for each group of SRAM gates: SIGNOFF PASS with --record; 166.24 mW"
+release-1.5,rfu_bank,signoff,0.0966,0,0.0116,7 tracks,0,4675,"make signoff --release from a clean checkout of 34f607d: rfu_bank_sram_gating SIGNOFF PASS; 31.49 mW"
+release-1.5,rfu_frontend,signoff,0.0873,0,0.0073,32 tracks,0,7035,"make signoff --release from a clean checkout of 34f607d: rfu_frontend_sram_gating SIGNOFF PASS; 20.40 mW"
+release-1.5,rfu_top,signoff,0.1073,0,0.0140,6 tracks,0,46578,"make signoff --release from a clean checkout of 34f607d: rfu_top_sram_gating SIGNOFF PASS; 151.53 mW; own checks PASS; 1.0 to 1.2 hashes equal; hand-off of 40 files"
+release-1.5,rfu_bank,signoff,0.0506,0,0.0107,1 tracks,0,4658,"make signoff --release from a clean checkout of 34f607d: rfu_bank_1100mhz_sram_gating SIGNOFF PASS; 34.54 mW"
+release-1.5,rfu_frontend,signoff,0.0582,0,0.0154,80 tracks,0,7039,"make signoff --release from a clean checkout of 34f607d: rfu_frontend_1100mhz_sram_gating SIGNOFF PASS; 22.43 mW"
+release-1.5,rfu_top,signoff,0.0456,0,0.0074,7 tracks,0,46572,"make signoff --release from a clean checkout of 34f607d: rfu_top_1100mhz_sram_gating SIGNOFF PASS; 166.24 mW; own checks PASS; 1.0 to 1.2 hashes equal; hand-off of 40 files"
