@@ -215,5 +215,17 @@ level and its own checks passed, in 78 minutes
    rfu_top_1100mhz: SIGNOFF PASS rfu_top_1100mhz: 30 passed; not applicable: lock, antenna, rebuilt, faults
    own checks 1.4: own-checks: PASS
 
-The run of release 1.3 had not ended when this record was written.
+Release 1.3 then gave SIGNOFF PASS at every level and its own checks
+passed, in 69 minutes (``runs/excerpts/release-1.3.work-tree-1.5.summary.txt``):
+
+::
+
+   release 1.0 start after the ECO: eco-start-check: PASS
+   release 1.1 start after the spare cells: spare-start-check: PASS
+   release 1.2 start after the error source ECO: source-start-check: PASS
+   bank masks of 1.3 against 1.2: compare-layers: PASS (metal and vias only)
+   rfu_bank_error_source: SIGNOFF PASS rfu_bank_error_source: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_frontend_spare_cells: SIGNOFF PASS rfu_frontend_spare_cells: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   rfu_top_error_source: SIGNOFF PASS rfu_top_error_source: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks 1.3: own-checks: PASS
 
