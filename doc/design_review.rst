@@ -631,7 +631,7 @@ mW a level at most); and IR drop, which falls with the power.
      - Severity
      - Fix
      - Covered by
-   * - S-1
+   * - CG-1
      - The plan put each gate's clock pin at the registers' level with its
        SRAM one gate delay later. The tree builder puts a BUFx12 under every
        gate (ICG 36.8 ps and buffer 50.9 ps at SS in a trial), so the gate
@@ -646,7 +646,7 @@ mW a level at most); and IR drop, which falls with the power.
        clock buffers that serve one SRAM pin alone.
      - Run sram-gating-1 (clock arrivals at each gate, buffer and SRAM pin);
        sign-off setup into B2 at 909 ps
-   * - S-2
+   * - CG-2
      - The enable budget used FF figures at SS (55 ps clock to output and
        30 ps gate setup, where SS gives 112 and 64 to 71 ps) and left out the
        gate's early clock. The list memories' enable runs through the
@@ -655,7 +655,7 @@ mW a level at most); and IR drop, which falls with the power.
      - Budget table corrected at SS, with the gate's lead on the registers.
      - Sign-off setup at every gate's enable in ``func`` at SS, at 1,000 and
        909 ps
-   * - S-3
+   * - CG-3
      - The power goals assumed one read, one write and one member read every
        cycle. Sign-off's activity covers the whole workload run with its
        prologue, where the gated pins add up to 1.79 pin-equivalents in a bank
@@ -668,7 +668,7 @@ mW a level at most); and IR drop, which falls with the power.
        them.
      - Sign-off power at TT at every level, with each macro's power in run
        release-1.5
-   * - S-4
+   * - CG-4
      - The equivalence put each gate's enable on its SRAM's enable pin before
        the proof, so a netlist with a register file's ``ren_in`` tied to 0
        gave the same proof input and passed, and 13 pins a part went
@@ -678,7 +678,7 @@ mW a level at most); and IR drop, which falls with the power.
        enable pin are one net, and only the clock pin is moved. The tied
        copy now stops the proof.
      - ``make sram-gating-equiv-1.3`` and ``sram-gating-equiv-bad``
-   * - S-5
+   * - CG-5
      - The assertion checked only that an enabled edge passes. A copy whose
        write gates open on every bucket write passed the forwarding,
        workload and random cases. The select was sampled at the falling
