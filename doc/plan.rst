@@ -1681,3 +1681,211 @@ before plus the gates, their buffers and up to 220 hold buffers a level, and
 every gate within 10 um of its SRAM clock pin. A level still short after
 three well-founded attempts, each at its cause, stays in ``signoff/pending``
 with its best figure.
+
+Release 1.6: hold and clock tree
+--------------------------------
+
+Hold buffers are the largest group of cells in the unit that does no logic:
+1,760 of the front end's 9,472 placed cells in release 1.5 (1.0 GHz part),
+759 in a bank and 530 at the top, and about as many in the 1.1 GHz part.
+Release 1.6 removes them where they come from, states the clock transition
+limit in the constraints and builds the tree to meet it at every pin, in both
+parts, with no RTL change. Run record hold-recovery-1 gives the diagnosis
+below in full (``make -f tools/checks.mk -f tools/hold_report.mk
+OWN_RELEASE=1.5 hold-report``).
+
+Where the hold buffers of 1.5 sit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold buffer of the final netlists is sorted by the pin that its chain
+ends on. A buffer that serves several kinds of pin counts once, in the first
+row that applies.
+
+==========================  ======  =========  ======  ======  =========  ======
+Hold buffers, release 1.5   1.0 GHz part               1.1 GHz part
+--------------------------  -------------------------  -------------------------
+End pin                     bank    front end  top     bank    front end  top
+==========================  ======  =========  ======  ======  =========  ======
+descriptor capture D        0       1,345      0       0       1,317      0
+other port register D       218     3          1       213     3          0
+scan input (SI)             536     380        197     512     367        125
+SRAM input                  0       2          0       9       9          0
+front end's desc pins       .       .          26      .       .          299
+other D and other pins      5       30         306     5       33         116
+all                         759     1,760      530     739     1,729      540
+placed cells                19,616  9,472      8,038   19,299  9,487      8,085
+==========================  ======  =========  ======  ======  =========  ======
+
+The descriptor's chains run four to six buffers deep in front of the F0
+registers (``f0_key`` 1,167 buffers on 256 bits, ``f0_handle`` 139,
+``f0_group`` 33). The scan inputs' buffers sit almost only between chain
+neighbours on different clock nets: in the 1.0 GHz bank 2,332 of 3,405
+neighbour pairs hang on different nets, and all 532 of their buffers sit on
+such pairs, against none on pairs that share a net.
+
+The descriptor's hold budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing at FF (1.0 GHz part, means over the 301 capture registers;
+the 1.1 GHz part in brackets):
+
+================================================  ================
+Descriptor at FF                                  ps
+================================================  ================
+capture clock after the chip's mean (port regs)   +12.3 (+15.1)
+chip's mean after the input-delay reference       28.1 (23.9)
+uncertainty                                       8.0
+flop hold time, less clock pessimism removed      7.6 (7.7)
+delay that hold needs from the chip's pin         56.0 (54.6)
+strip and front-end path without hold buffers     33.6 (33.4)
+hold-buffer delay needed for 0 ps of slack        22.4 (21.2)
+hold-buffer delay built                           62.6 (75.7)
+flat hold slack at the capture registers          +36.7 to +51.6 (+47.5 to +64.1)
+================================================  ================
+
+The input-delay reference is the register whose clock sign-off's port
+budgets count from (``at_mean_arrival``). A hold check takes that clock early
+and the capture clock late, each by the 5% derate, and on about 270 ps of
+insertion at FF that spread alone is 24 to 28 ps. The capture registers also
+clock 12 to 15 ps after the mean of the port registers. So each bit needs
+about 56 ps from the chip's pin, the port buffer, the wires and the front
+end's input buffer give about 34 ps, and about 22 ps of hold buffers would
+do. Release 1.5 built 62 to 76 ps, because the margins of both levels add up:
+the front end's constraints take the descriptor at -20 ps from its own
+reference, its repair keeps 20 ps of margin on top, and the top takes every
+input 20 ps early as well (in the 1.1 GHz part the top put a buffer on 299
+descriptor bits for it).
+
+The front end's own timing sees the same spread between its reference
+register and the capture registers. On ``f0_key[0]`` of the 1.0 GHz part the
+front end's sign-off at FF has 44.1 ps between the descriptor's earliest
+arrival at its pin and the capture clock, where flat timing from the chip's
+pin through the strip has 30.1 ps. The budget of -20 ps thus asked for 14 ps
+more than the strip really gives, and the repair margin added 20 ps. In 1.6
+the front end takes the descriptor at 0 ps from its reference, 20 ps later
+than in 1.5 and about 6 ps later than flat timing shows on that bit, with no
+margin of its own. The front end's repair margin of 20 ps stays and is the
+one margin on these paths: it covers those 6 ps, the 4 to 6 ps by which flat
+timing reads hold inside a block worse than the block alone, and the change
+from the repair's parasitics to the routed ones. The top's extra 20 ps goes
+from the descriptor (it stays on reset and scan inputs), so the top adds
+nothing to the descriptor unless the front end's views ask for it. Expected:
+about 20 ps less hold-buffer delay a bit (1.5 buffers), flat hold at the
+capture registers of about +16 ps or more at FF (+12 ps in the 1.1 GHz part,
+whose strip buffers go too), and the front end's own hold at ``desc_*`` at
+about its margin.
+
+Clocking the capture registers earlier (a branch of their own after the
+tree) would shrink the need itself, by 20 to 25 ps at FF. It is not done in
+1.6: the F0 registers feed about 130 F1 registers directly (handle, group,
+kind, target, address and configuration data), whose hold would take what
+F0's gains, and at SS the capture registers already sit +8 to +20 ps
+(+10 to +26 ps) from the mean, so a move of about 40 ps at SS leaves the
+1.1 GHz grade about 10 ps inside the 45.5 ps window for port registers.
+
+Scan order along the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched after global placement along bands of the core,
+before the tree exists, so neighbours often sit on different leaves. A pair
+on two leaves has a skew of up to 15 ps either way, mean 0, but loses most of
+the common-path credit that two flops on one leaf get, and needs about 10 ps
+more delay from the launching clock (25.7 against 14.1 ps in the bank) than
+the 36 to 39 ps that clock-to-output and a short wire give. In 1.6 a step
+after the tree and ahead of repair (``flow/scripts/scan_order.tcl``) takes
+every chain of the level's own flops apart and stitches it again: the clock
+nets in a serpentine of 10 um bands over their centres, the flops of each net
+by nearest neighbour, cut into the same number of chains of the same lengths
+in the old bit order, from the same ``scan_in`` head nets to the same
+``scan_out`` ports. Buffers that served only the old order are removed. A
+chain crosses from one clock net to the next only at the end of a net's
+flops, so about one pair in twenty stays on two nets. Flops behind a clock
+gate form nets of their own and keep together. A chain never crosses a
+partition's pins, since each level orders only its own flops, and the top's
+chains 0 and 1 stay the only ones that it orders. Shift and capture are
+unchanged in kind: every flop still shifts from its neighbour's ``QN``, and
+the chain lengths in the integration notes stay.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+The specification's 60 ps limit on clock slew is judged by sign-off at the
+clock pins of registers, SRAMs and gates at TT. The constraints of 1.0 to
+1.5 state no transition on clock paths, and in release 1.5 at SS the top's
+root buffer input reads 71.0 ps (66.4 ps in the 1.1 GHz part), with 67.6 ps
+(64.0 ps) at the ``clk`` port itself, and the 1.0 GHz bank's leaf buffers
+behind the age gates up to 65.9 ps. In 1.6 every mode of every level states
+``set_max_transition 60 -clock_path [get_clocks clk]``. The clock port keeps
+its stated driver, a BUFx2, which the limits name for every port, clocks
+too: it is the requirement on the chip's clock source (integration notes),
+and the timing views are written without it, as before. A step after the
+tree (``flow/scripts/clock_slew_repair.tcl``) reads the slew at every load of
+every net of the tree at SS on the placement's parasitics (within 1 ps of
+the routed ones on the 1.5 bank) and gives each net over 50 ps a stronger
+driver: a buffer takes the next size of its kind, and the clock port or a
+gate gets a BUFx12f beside it. The project's own check then reads the slew at
+every pin of the tree (port, buffer and gate inputs and outputs, SRAM gates,
+register and SRAM clock pins) at both corners and in both modes, at each
+level with its own constraints and in flat timing, and fails where one is
+over 60 ps. On release 1.5 it fails at the pins above.
+
+Goals
+~~~~~
+
+Written before the layouts of 1.6, from the figures above. Only a bank of
+each part had been laid out, once, to try the scan-order step (298 and 269
+hold buffers); its figures are in run record hold-recovery-2.
+
+==========================  =======================  =======================
+Goal                        1.0 GHz part             1.1 GHz part
+==========================  =======================  =======================
+hold buffers, bank          at most 380 (759)        at most 370 (739)
+hold buffers, front end     at most 1,100 (1,760)    at most 1,100 (1,729)
+hold buffers, top           at most 360 (530)        at most 270 (540)
+placed cells                1.5's less the buffers   1.5's less the buffers
+                            saved, plus 1%           saved, plus 1%
+power at TT                 at most 1.5's, each      at most 1.5's, each
+                            level                    level
+clock transition            at most 60 ps, every     at most 60 ps, every
+                            pin, corner and mode     pin, corner and mode
+==========================  =======================  =======================
+
+The front end's goal keeps about 2.5 buffers a descriptor bit, since the need
+itself stays. The top's goal of the 1.0 GHz part keeps its 306 buffers on
+paths from partition outputs into the top's registers, whose cause is not in
+this change.
+
+What stays
+~~~~~~~~~~
+
+Outlines, pins, port sides and the keep-out; macro places; the power grid;
+the SRAM gating of 1.5; scan ports, chain count and chain lengths; latency 16
+on every bank; one descriptor and four lookups a cycle; the 1.1 GHz grade's
+settings; free spare clusters by the 1.2 rule. Sign-off's frozen check holds
+each level's ports, pins, pin order and outline to release 1.3's final DEF,
+and the partitions' LEFs and each part's top LEF are compared with 1.3's.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The sources are the 1.5 copy (``make sram-gating-src``), with no RTL, bench,
+case or model change. Both parts are laid out again from synthesis at every
+level: ``GRADE=hold_recovery`` for the 1.0 GHz part and
+``GRADE=1100mhz_hold_recovery`` for the grade, into build folders of their
+own, with the settings of 1.5 and the steps above after the tree
+(``flow/*/config_hold_recovery.mk``, ``config_1100mhz_hold_recovery.mk``).
+Each part has its own constraints (``constraints/*_hold_recovery.*.sdc`` and
+``*_1100mhz_hold_recovery.*.sdc``): those of 1.5 with the clock transition
+and the descriptor's budget. The configurations are
+``rfu_{bank,frontend,top}_hold_recovery`` and
+``rfu_{bank,frontend,top}_1100mhz_hold_recovery``, each including the locked
+limits of its level.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every locked limit at every level of each part, the goals above, and the
+plan's own: setup at SS at least +15 ps in a partition and +20 ps at the top,
+hold at FF at least +8 ps at every level and in flat timing, SLVT at most 15%
+of cells. A goal still missed after three well-founded attempts, each at its
+cause, stays in ``signoff/pending`` or in the README with its best figure.
