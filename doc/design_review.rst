@@ -692,3 +692,115 @@ mW a level at most); and IR drop, which falls with the power.
        falls, and the bench stays locked, so that edge is left to the gate's
        design and to the timing of ``scan_en`` in ``shift``.
      - ``make sram-gating-assert-check``; ``make sram-gating-sim``
+
+Release 1.6: hold and clock tree
+--------------------------------
+
+The plan for release 1.6 (plan, Release 1.6: hold and clock tree) was
+reviewed before the flow changes were committed, by working the named cases
+through the sign-off netlists and parasitics of both parts of release 1.5 in
+short timing sessions: the front end alone and flat, per descriptor bit, the
+top's clock port and root, the tree's nets at SS, the scan ports and the
+power figures. Cases worked and found sound: the port registers' window at
+SS and FF (at most 20.2 and 26.2 ps from the mean against 50 and 45.5 ps,
+and no capture register moves); setup of the descriptor into F0 at SS
+(+89.2 and +83.5 ps in the front end alone, +214.6 and +103.7 ps flat) and
+out of F0 (+86.9 and +57.8 ps), which the budget cannot lower; the plan's
+example bit ``f0_key[0]``; chain polarity, ports and lengths under the new
+order, with capture independent of it; a chain across a gate's branch, no
+worse than a pair on two leaves today; IR drop (1.38% and 1.65% on VDD
+against 3%); the hold-buffer goals against the counts by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The budget of 0 ps rested on ``f0_key[0]``. Per bit, flat timing
+       needs from 2 ps less to 9 ps more than the front end's own timing
+       (up to 10.3 ps in the 1.1 GHz part), the repair's 20 ps margin ended
+       as low as +13.1 ps at the front end's sign-off, and the 26 strip
+       buffers of the 1.0 GHz part go too. ``desc_data[298]`` into
+       ``f0_kind[0]`` would end at +4.3 ps flat, five bits under +8 ps.
+     - serious
+     - The budget is -10 ps (10.3 + 6.9 + 8 = 25.2 ps over the front end's
+       own need, against 30 ps), and the front end's goal is revised to
+       1,350 buffers.
+     - ``make hold-report`` on the 1.6 layouts (the capture registers'
+       flat hold at FF); flat timing with the +8 ps target (H-3)
+   * - H-2
+     - The top's ``clk`` port cannot meet 60 ps at SS by the plan's rule. The
+       pin stands in the 3 um channel between the south banks, 75 um from
+       the corridor's first row, where the root BUFx3 sits, and the port's
+       wire is 7.38 fF, where the limits' BUFx2 reaches 60 ps at 7.7 fF. A
+       BUFx12f "beside the port" is legalized into the corridor and reads
+       80.7 ps at the port.
+     - serious
+     - The repair leaves the port net alone. Attempts at the wire itself
+       (clock nets on M6 and M7, four times the spacing) put it on M7 and
+       made it worse (run hold-recovery-3), so the port and the root input
+       stay the one miss of the clock transition, pending with their figures.
+       A buffer at the pin needs a row, taps and a supply in the channel,
+       whose M5 tracks carry the other 30 pins' wires. The partitions'
+       limits name no port driver; the plan says so.
+     - The own clock-transition check of the top at SS; ``signoff/pending``
+   * - H-3
+     - Flat timing passed at hold 0 ps, so a 1.6 layout at +4 ps would pass
+       the +8 ps target that the descriptor's budget rests on. Release 1.5
+       passed at +7.3 ps (1.1 GHz part).
+     - medium
+     - The flat check takes the release's hold target (8 ps for 1.6).
+     - Flat timing of 1.5's 1.1 GHz part with the target fails at FF
+       (+7.3 ps); flat timing of 1.6
+   * - H-4
+     - "Next size of its kind" has nothing past BUFx16f, which drives the
+       front end's ``clknet_leaf_0_clk`` at 52.6 and 56.5 ps at SS, of which
+       about 40 ps is wire.
+     - minor
+     - Buffers of BUFx12f and up, and gates, get a repeater halfway to their
+       loads over the target.
+     - The repair's log; the own clock-transition check of every level
+   * - H-5
+     - The plan's list of 1.5 pins over 60 ps missed the 1.1 GHz top's
+       ``clkbuf_7_11__f_clk/A`` and ``clkbuf_7_12__f_clk/A`` and the 1.0 GHz
+       bank's ``clkbuf_0__03766_/Y`` and ``clkbuf_leaf_3__03765_/A``.
+     - minor
+     - Listed in full.
+     - The own clock-transition check on 1.5 and 1.6
+   * - H-6
+     - The case against an early capture branch said a 40 ps move at SS
+       leaves the 1.1 GHz part about 10 ps inside the window; it leaves 21
+       ps (-24.2 to -7.7 ps about the new mean).
+     - minor
+     - Figure corrected; the reason that stands is the hold of the F1
+       registers that F0 feeds, shown by a one-stage trial.
+     - Run hold-recovery-2 (the trial)
+   * - H-7
+     - The power goal "at most 1.5's" had no allowance or estimate.
+     - minor
+     - Estimate given (under 0.2 mW of hold buffers a part, against larger
+       tree buffers) and 1% allowed.
+     - Sign-off's power at TT of every 1.6 level
+   * - H-8
+     - The bank goals cited a run record that was not in the checkout.
+     - minor
+     - Run record hold-recovery-2 lands with the flow.
+     - Run record hold-recovery-2
+   * - H-9
+     - The integration notes say the chains follow a serpentine of bands
+       and are of equal length. After 1.6 they follow the clock nets, and a
+       bank's are 1,703 and 1,704.
+     - minor
+     - Integration notes updated; the hand-off lists each level's chains
+       cell by cell from its final netlist.
+     - Scan shift check through the reordered chains; ``make handoff``
+
+Not shown and left open by the review: whether the reordered chains' first
+and last flops stand far from the scan pins (the partitions' scan ports keep
++47 ps or more of setup at SS in the 1.1 GHz part), and whether the
+placement's parasitics match the routed ones on the top's long nets.

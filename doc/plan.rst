@@ -1757,31 +1757,36 @@ input 20 ps early as well (in the 1.1 GHz part the top put a buffer on 299
 descriptor bits for it).
 
 The front end's own timing sees the same spread between its reference
-register and the capture registers. On ``f0_key[0]`` of the 1.0 GHz part the
-front end's sign-off at FF has 44.1 ps between the descriptor's earliest
-arrival at its pin and the capture clock, where flat timing from the chip's
-pin through the strip has 30.1 ps. The budget of -20 ps thus asked for 14 ps
-more than the strip really gives, and the repair margin added 20 ps. In 1.6
-the front end takes the descriptor at 0 ps from its reference, 20 ps later
-than in 1.5 and about 6 ps later than flat timing shows on that bit, with no
-margin of its own. The front end's repair margin of 20 ps stays and is the
-one margin on these paths: it covers those 6 ps, the 4 to 6 ps by which flat
-timing reads hold inside a block worse than the block alone, and the change
-from the repair's parasitics to the routed ones. The top's extra 20 ps goes
-from the descriptor (it stays on reset and scan inputs), so the top adds
-nothing to the descriptor unless the front end's views ask for it. Expected:
-about 20 ps less hold-buffer delay a bit (1.5 buffers), flat hold at the
-capture registers of about +16 ps or more at FF (+12 ps in the 1.1 GHz part,
-whose strip buffers go too), and the front end's own hold at ``desc_*`` at
-about its margin.
+register and the capture registers, but not bit for bit as flat timing does.
+Take the gap between the descriptor's earliest arrival at the front end's pin
+and the capture clock, in the front end's own timing at 0 ps and in flat
+timing from the chip's pin through the strip without its hold buffers: flat
+timing needs from 2 ps less to 9 ps more than the front end's own timing
+(1 ps less to 10 ps more in the 1.1 GHz part). The repair's 20 ps margin also
+shrinks in routing: at the front end's own sign-off of 1.5 the descriptor's
+hold ended between +13.1 ps and +20 ps on half the bits. A bit therefore
+needs 10.3 + 6.9 + 8 = 25.2 ps above the front end's own need to keep +8 ps
+in flat timing. In 1.6 the front end takes the descriptor at -10 ps from its
+reference (it was -20 ps), and its repair margin of 20 ps stays: 30 ps in
+all, against 40 ps in 1.5. The top's extra 20 ps goes from the descriptor
+(it stays on reset and scan inputs), so the top adds nothing to the
+descriptor unless the front end's views ask for it, and the 26 strip buffers
+of the 1.0 GHz part and the 299 of the 1.1 GHz part go. Expected: about
+10 ps less hold-buffer delay a bit in the front end, flat hold at the capture
+registers of +13 ps or more at FF, and the front end's own hold at
+``desc_*`` at about its margin. The flat check holds flat timing to the
++8 ps target in 1.6 (it asked for 0 ps before).
 
 Clocking the capture registers earlier (a branch of their own after the
-tree) would shrink the need itself, by 20 to 25 ps at FF. It is not done in
-1.6: the F0 registers feed about 130 F1 registers directly (handle, group,
-kind, target, address and configuration data), whose hold would take what
-F0's gains, and at SS the capture registers already sit +8 to +20 ps
-(+10 to +26 ps) from the mean, so a move of about 40 ps at SS leaves the
-1.1 GHz grade about 10 ps inside the 45.5 ps window for port registers.
+tree) would shrink the need itself. At SS the capture registers sit +8 to
++20 ps (+10 to +26 ps) from the mean of the port registers, so even a move of
+40 ps at SS keeps them 21 ps inside the window for port registers. A trial
+moved them one buffer stage earlier (each group on a leaf to a new leaf buffer
+fed from the net before the leaf's parent): against the front end's reference
+they moved only 5 ps, the descriptor's hold buffers fell by 103 and the
+paths from F0 into the 130 F1 registers that it feeds directly (handle,
+group, kind, target, address and configuration data) took 44 more. It is not
+in 1.6.
 
 Scan order along the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1797,63 +1802,87 @@ every chain of the level's own flops apart and stitches it again: the clock
 nets in a serpentine of 10 um bands over their centres, the flops of each net
 by nearest neighbour, cut into the same number of chains of the same lengths
 in the old bit order, from the same ``scan_in`` head nets to the same
-``scan_out`` ports. Buffers that served only the old order are removed. A
+``scan_out`` ports. Buffers that served only the old order are removed. The
+order of every chain now changes with each layout, so the hand-off gives
+each level's chains cell by cell, traced from its final netlist, and the
+integration notes say so. A
 chain crosses from one clock net to the next only at the end of a net's
 flops, so about one pair in twenty stays on two nets. Flops behind a clock
 gate form nets of their own and keep together. A chain never crosses a
 partition's pins, since each level orders only its own flops, and the top's
 chains 0 and 1 stay the only ones that it orders. Shift and capture are
 unchanged in kind: every flop still shifts from its neighbour's ``QN``, and
-the chain lengths in the integration notes stay.
+the chain lengths stay (1,703 and 1,704 in a bank, 376 in each of the front
+end's chains and 1,169 in each of the top's own).
 
 Clock transition
 ~~~~~~~~~~~~~~~~
 
 The specification's 60 ps limit on clock slew is judged by sign-off at the
 clock pins of registers, SRAMs and gates at TT. The constraints of 1.0 to
-1.5 state no transition on clock paths, and in release 1.5 at SS the top's
-root buffer input reads 71.0 ps (66.4 ps in the 1.1 GHz part), with 67.6 ps
-(64.0 ps) at the ``clk`` port itself, and the 1.0 GHz bank's leaf buffers
-behind the age gates up to 65.9 ps. In 1.6 every mode of every level states
-``set_max_transition 60 -clock_path [get_clocks clk]``. The clock port keeps
-its stated driver, a BUFx2, which the limits name for every port, clocks
-too: it is the requirement on the chip's clock source (integration notes),
-and the timing views are written without it, as before. A step after the
-tree (``flow/scripts/clock_slew_repair.tcl``) reads the slew at every load of
-every net of the tree at SS on the placement's parasitics (within 1 ps of
-the routed ones on the 1.5 bank) and gives each net over 50 ps a stronger
-driver: a buffer takes the next size of its kind, and the clock port or a
-gate gets a BUFx12f beside it. The project's own check then reads the slew at
+1.5 state no transition on clock paths, and in release 1.5 these pins of the
+tree read over 60 ps at SS: the top's ``clk`` port and root buffer input
+(67.6 and 71.0 ps; 64.0 and 66.4 ps in the 1.1 GHz part), two first-level
+buffer inputs of the 1.1 GHz top (``clkbuf_7_11__f_clk/A`` 60.1 ps and
+``clkbuf_7_12__f_clk/A`` 60.3 ps), and in the 1.0 GHz bank the branch behind
+one age gate (``clkbuf_0__03766_/Y`` 63.5 ps and its four leaf inputs up to
+65.9 ps) and ``clkbuf_leaf_3__03765_/A`` (60.3 ps). In 1.6 every mode of
+every level states ``set_max_transition 60 -clock_path [get_clocks clk]``,
+which the tree builder also reads. A step after the tree
+(``flow/scripts/clock_slew_repair.tcl``) reads the slew at every load of
+every net of the tree at SS on the placement's parasitics (within 1 ps of the
+routed ones on the 1.5 bank) and mends each net over 50 ps: a small buffer
+takes the next size of its kind, and a large buffer (BUFx12f and up) or a
+gate, whose net is long rather than loaded, gets a BUFx12f repeater halfway
+to the loads that read over. The project's own check then reads the slew at
 every pin of the tree (port, buffer and gate inputs and outputs, SRAM gates,
 register and SRAM clock pins) at both corners and in both modes, at each
 level with its own constraints and in flat timing, and fails where one is
 over 60 ps. On release 1.5 it fails at the pins above.
+
+The top's clock port is the exception that the layout cannot mend. The
+limits give every port of the top, clocks too, a BUFx2 as its driver, the
+pin stands in the 3 um channel between the south banks, and the nearest row
+is the corridor's, 75 um to the north, where the root buffer already sits.
+The BUFx2 reaches 60 ps at SS at about 7.7 fF, and the port's wire alone is
+7.3 fF. No buffer can stand at the pin without a row, taps and a supply in a
+channel whose M5 tracks carry the other 30 clock, reset and scan pins, so the
+port net is left to routing and judged at the end. The integration notes ask
+the chip for a clock at the pin no slower than that BUFx2 gives.
 
 Goals
 ~~~~~
 
 Written before the layouts of 1.6, from the figures above. Only a bank of
 each part had been laid out, once, to try the scan-order step (298 and 269
-hold buffers); its figures are in run record hold-recovery-2.
+hold buffers); run record hold-recovery-2 gives it. The front end's goal was
+first 1,100 buffers, for a budget of 0 ps. The review showed that 0 ps leaves
+the worst bits under +8 ps in flat timing, and the first front ends with the
+budget of -10 ps gave 1,285 and 1,338 buffers, so its goal was set to 1,350
+after those layouts, not before.
 
 ==========================  =======================  =======================
 Goal                        1.0 GHz part             1.1 GHz part
 ==========================  =======================  =======================
 hold buffers, bank          at most 380 (759)        at most 370 (739)
-hold buffers, front end     at most 1,100 (1,760)    at most 1,100 (1,729)
+hold buffers, front end     at most 1,350 (1,760)    at most 1,350 (1,729)
 hold buffers, top           at most 360 (530)        at most 270 (540)
 placed cells                1.5's less the buffers   1.5's less the buffers
                             saved, plus 1%           saved, plus 1%
-power at TT                 at most 1.5's, each      at most 1.5's, each
-                            level                    level
+power at TT                 at most 1.5's plus 1%,   at most 1.5's plus 1%,
+                            each level               each level
 clock transition            at most 60 ps, every     at most 60 ps, every
                             pin, corner and mode     pin, corner and mode
+flat hold at FF             at least +8 ps           at least +8 ps
 ==========================  =======================  =======================
 
-The front end's goal keeps about 2.5 buffers a descriptor bit, since the need
-itself stays. The top's goal of the 1.0 GHz part keeps its 306 buffers on
-paths from partition outputs into the top's registers, whose cause is not in
-this change.
+The front end keeps about 3.5 buffers a descriptor bit, since the need itself
+stays and the budget keeps 30 ps over the front end's own need. The top's goal
+of the 1.0 GHz part keeps its 306 buffers on paths from partition outputs
+into the top's registers, whose cause is not in this change. Power: each
+level loses a few hundred hold buffers, which switch with their data (under
+0.2 mW a part), and the tree built for 60 ps may take larger buffers, so the
+goal allows 1%.
 
 What stays
 ~~~~~~~~~~
