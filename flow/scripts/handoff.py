@@ -85,10 +85,19 @@ RELEASES = {
     },
 }
 
-# Release 1.5 has two parts, each laid out again from the SRAM gating copy in
-# a folder of its own: the 1.0 GHz part (1.5) and the 1.1 GHz grade
-# (1.5-1100mhz). The grade's part keeps the grade's constraints.
-for name, part, suffix in (("1.5", "sram_gating", "_sram_gating"), ("1.5-1100mhz", "1100mhz_sram_gating", "_1100mhz")):
+# Releases 1.5 and 1.6 have two parts each, laid out again from the SRAM
+# gating copy in folders of their own: the 1.0 GHz part (1.5, 1.6) and the
+# 1.1 GHz grade (1.5-1100mhz, 1.6-1100mhz). The grade's part of 1.5 keeps the
+# grade's constraints, and both parts of 1.6 have their own. From release 1.6
+# on, the scan chains are ordered after the clock tree, so the hand-off also
+# lists each level's chains.
+PARTS = (
+    ("1.5", "sram_gating", "_sram_gating", False),
+    ("1.5-1100mhz", "1100mhz_sram_gating", "_1100mhz", False),
+    ("1.6", "hold_recovery", "_hold_recovery", True),
+    ("1.6-1100mhz", "1100mhz_hold_recovery", "_1100mhz_hold_recovery", True),
+)
+for name, part, suffix, scan in PARTS:
     home = f"build/part_{part}"
     RELEASES[name] = {
         "runs": {level: f"{level}_{part}" for level in LEVELS},
@@ -99,6 +108,7 @@ for name, part, suffix in (("1.5", "sram_gating", "_sram_gating"), ("1.5-1100mhz
         "typical": {level: f"{home}/eco/spare_cells/{level}/views/{level}_typical.lib" for level in PARTITIONS},
         "spares": True,
         "sdc_suffix": suffix,
+        "scan": scan,
     }
 
 
@@ -183,6 +193,33 @@ def flat_parasitics(report):
     return {Path(line.split()[1]).resolve() for line in head if line.startswith("FLAT_") and "_SPEF " in line}
 
 
+def scan_chains(folder, level, netlist):
+    """Chain lengths of a level's scan list, which must have passed and been written from the netlist shipped."""
+    log = folder / f"{level}.log"
+    lines = log.read_text().splitlines() if log.is_file() else []
+    if not lines or not lines[-1].endswith(": PASS"):
+        sys.exit(f"handoff: the scan chains of {level} were not traced ({log})")
+    table = folder / f"scan_chains_{level}.csv"
+    if not table.is_file():
+        sys.exit(f"handoff: {table} is missing")
+    with open(table, newline="") as file:
+        head = file.readline()
+        rows = list(csv.DictReader(file))
+    digest = re.search(r"\(sha256 ([0-9a-f]{64})\)", head)
+    if digest is None or digest.group(1) != sha256(netlist):
+        sys.exit(f"handoff: {table} was not written from {netlist}")
+    lengths, stated = {}, {}
+    for row in rows:
+        chain = int(row["chain"])
+        lengths[chain] = lengths.get(chain, 0) + 1
+        stated[chain] = int(row["chain_length"])
+        if int(row["position"]) != lengths[chain]:
+            sys.exit(f"handoff: {table} lists chain {chain} out of order at {row['flop']}")
+    if not lengths or lengths != stated:
+        sys.exit(f"handoff: {table} lists no chain, or chain lengths that its rows do not hold")
+    return table, lengths, lines
+
+
 def collect(args):
     root = Path(os.path.abspath(args.root))
     build = root / "build"
@@ -261,6 +298,17 @@ def collect(args):
             add(f"spares/spare_cells_{level}.csv", level, "spare-cell check (PASS)",
                 Path(args.spares) / f"spare_cells_{level}.csv")
 
+    # Scan chains in shift order, from the netlists above
+    chain_lines = []
+    if release.get("scan"):
+        if not args.scan:
+            sys.exit(f"handoff: release {args.release} needs the folder of its scan chain lists (--scan)")
+        for level in LEVELS:
+            table, lengths, lines = scan_chains(Path(args.scan), level, results[level] / "6_final.v")
+            chain_lines += lines
+            counts = ", ".join(f"chain {chain} {length}" for chain, length in sorted(lengths.items()))
+            add(f"scan/scan_chains_{level}.csv", level, f"scan chains of the final netlist ({counts} flops)", table)
+
     # Workload
     workload = sorted(Path(args.workload).glob("*.log"))
     if not workload:
@@ -297,6 +345,15 @@ def collect(args):
                  "source": relative(root, flat), "built": stamp(verdicts_file), "commit": commit, "tree": tree,
                  "sha256": sha256(verdicts_file)})
 
+    # Chain lengths and ends of every level
+    if chain_lines:
+        chains_file = out / "scan" / "scan_chains.txt"
+        chains_file.write_text("".join(line + "\n" for line in chain_lines))
+        rows.append({"file": "scan/scan_chains.txt", "release": args.release, "level": " ".join(LEVELS),
+                     "signoff_run": signoff_runs(" ".join(LEVELS)), "run": "scan chain lengths and ends",
+                     "source": relative(root, args.scan), "built": stamp(chains_file), "commit": commit,
+                     "tree": tree, "sha256": sha256(chains_file)})
+
     with open(out / "manifest.csv", "w", newline="") as file:
         writer = csv.DictWriter(file, ["file", "release", "level", "signoff_run", "run", "source", "built", "commit",
                                        "tree", "sha256"], lineterminator="\n")
@@ -319,6 +376,7 @@ def main():
     gather.add_argument("--budgets", required=True, help="port budget table")
     gather.add_argument("--workload", required=True, help="folder of the workload logs")
     gather.add_argument("--spares", help="folder of the spare-cell check's lists and logs")
+    gather.add_argument("--scan", help="folder of the scan chain lists and logs, from release 1.6 on")
     args = parser.parse_args()
 
     if args.command == "parasitics":

@@ -190,10 +190,13 @@ if {[llength $stray_pins] > 0} {
 # session's corner and mode. The buffers' and inverters' pins of the tree are
 # reported beside them, without a limit, since the root's input slew comes from
 # the driving cell that the constraints give the clock port.
+# From release 1.6 the constraints limit the transition on every clock path,
+# and FLAT_CLOCK_TREE=1 judges every pin of the tree as well.
 set judged_pins $sink_pins
+set whole_tree [expr {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_TREE) eq "1"}]
 foreach pin $tree_pins {
-  if {[get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] is_clock_gate] \
-        && [get_property $pin is_clock]} {
+  if {$whole_tree || ([get_property $pin direction] eq "input" && [get_property [get_cells -of_objects $pin] is_clock_gate] \
+        && [get_property $pin is_clock])} {
     lappend judged_pins $pin
   }
 }
@@ -241,10 +244,11 @@ foreach level $levels {
   if {[info exists tree_worst($level)]} {
     set tree_note [format ", tree buffers up to %.1f ps at %s" {*}$tree_worst($level)]
   }
+  set judged [expr {$whole_tree ? "clock tree pins" : "clock pins"}]
   if {$slew_limit eq "none"} {
-    set over "[format %d $slew_count($level)] clock pins, no limit"
+    set over "[format %d $slew_count($level)] $judged, no limit"
   } else {
-    set over [format "%d of %d clock pins over %s ps" $slew_over($level) $slew_count($level) $slew_limit]
+    set over [format "%d of %d %s over %s ps" $slew_over($level) $slew_count($level) $judged $slew_limit]
   }
   measure [format "clock slew %s: %.1f ps at %s, %s%s: %s" $level $slew $pin $over $tree_note $verdict]
 }
@@ -339,9 +343,12 @@ set hold [worst_slack -min]
 foreach value [list $setup $hold] {
   if {![string is double -strict $value] || abs($value) > 1e29} { fail "no constrained path ($value)" }
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_verdict eq "PASS" && $skew_verdict eq "PASS" ? "PASS" : "FAIL"}]
-set summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps, clock slew %.1f ps (limit %s),\
-  port register skew %.1f ps (limit %.1f)" $setup $hold $clock_slew $slew_limit $port_skew $skew_limit]
+# Release 1.6 holds flat timing to its own hold target as well
+set hold_target [expr {[info exists ::env(FLAT_HOLD_TARGET_PS)] && $::env(FLAT_HOLD_TARGET_PS) ne "" ? \
+  [limit_from_env FLAT_HOLD_TARGET_PS 0] : 0.0}]
+set verdict [expr {$setup >= 0 && $hold >= $hold_target && $slew_verdict eq "PASS" && $skew_verdict eq "PASS" ? "PASS" : "FAIL"}]
+set summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps (target %.1f), clock slew %.1f ps (limit %s),\
+  port register skew %.1f ps (limit %.1f)" $setup $hold $hold_target $clock_slew $slew_limit $port_skew $skew_limit]
 puts "flat-timing $mode $corner: $summary: $verdict"
 if {[info exists report]} {
   set channel [open $report a]
