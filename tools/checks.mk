@@ -21,7 +21,10 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # build/grade_1100mhz). Release 1.5, the default, is the SRAM gating copy laid
 # out again in both parts, 1.5 at 1.0 GHz (build/part_sram_gating) and
 # 1.5-1100mhz for the grade (build/part_1100mhz_sram_gating), each with its
-# own constraints and the check of the SRAM clock gates. The top's DEF is the one that its sign-off
+# own constraints and the check of the SRAM clock gates. Release 1.6 lays out
+# both parts again (build/part_hold_recovery and
+# build/part_1100mhz_hold_recovery), with the transition judged at every pin
+# of the clock tree, in flat timing and at each level alone. The top's DEF is the one that its sign-off
 # configuration names, because the flow's 6_final.def drops the keep-out's
 # routing blockages.
 OWN_RELEASE ?= 1.5
@@ -90,8 +93,26 @@ OWN_GRADE := _$(own_part)
 OWN_SDC_SUFFIX := $(if $(filter 1.5-1100mhz,$(OWN_RELEASE)),_1100mhz,_sram_gating)
 OWN_CLOCK_SLEW_PS := 60
 OWN_SRAM_GATES := 1
+else ifneq ($(filter 1.6 1.6-1100mhz,$(OWN_RELEASE)),)
+own_part := $(if $(filter 1.6-1100mhz,$(OWN_RELEASE)),1100mhz_hold_recovery,hold_recovery)
+own_run_rfu_bank := rfu_bank_$(own_part)
+own_run_rfu_frontend := rfu_frontend_$(own_part)
+own_run_rfu_top := rfu_top_$(own_part)
+own_variant_rfu_bank := spare_cells
+own_variant_rfu_frontend := spare_cells
+own_variant_rfu_top := spare_cells
+OWN_LAYOUTS := $(OWN_ROOT)/build/part_$(own_part)
+OWN_BANK_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_bank/views/rfu_bank.lef
+OWN_FRONTEND_LEF := $(OWN_LAYOUTS)/eco/spare_cells/rfu_frontend/views/rfu_frontend.lef
+OWN_TOP_DEF := $(OWN_LAYOUTS)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
+OWN_GRADE := _$(own_part)
+OWN_SDC_SUFFIX := _$(own_part)
+OWN_CLOCK_SLEW_PS := 60
+OWN_CLOCK_TREE := 1
+OWN_FLAT_HOLD_PS := 8
+OWN_SRAM_GATES := 1
 else
-$(error OWN_RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.5-1100mhz, not "$(OWN_RELEASE)")
+$(error OWN_RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.5-1100mhz, 1.6 or 1.6-1100mhz, not "$(OWN_RELEASE)")
 endif
 OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 
@@ -100,6 +121,8 @@ OWN_BUILD ?= $(OWN_ROOT)/build/checks/$(OWN_RELEASE)
 OWN_LAYOUTS ?= $(OWN_ROOT)/build
 OWN_GRADE ?=
 OWN_CLOCK_SLEW_PS ?=
+OWN_CLOCK_TREE ?=
+OWN_FLAT_HOLD_PS ?=
 OWN_SDC_SUFFIX ?= $(OWN_GRADE)
 own_sdc = $(OWN_ROOT)/constraints/rfu_top$(OWN_SDC_SUFFIX).$(1).sdc
 
@@ -114,7 +137,8 @@ own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitic
 own_top_def = $(firstword $(wildcard $(call own_signoff,rfu_top)/layout/final.def) $(OWN_TOP_DEF))
 
 OWN_CHECKS := flat-timing scan-shift x-after-reset floorplan-targets ir-share \
-  $(if $(filter-out 1.0 1.1,$(OWN_RELEASE)),spare-cells) $(if $(OWN_SRAM_GATES),sram-gates)
+  $(if $(filter-out 1.0 1.1,$(OWN_RELEASE)),spare-cells) $(if $(OWN_SRAM_GATES),sram-gates) \
+  $(if $(OWN_CLOCK_TREE),clock-transition)
 OWN_LEVELS := rfu_bank rfu_frontend rfu_top
 
 .PHONY: own-checks $(OWN_CHECKS) $(foreach check,scan-shift x-after-reset,$(addprefix $(check)-,$(OWN_LEVELS)))
@@ -133,7 +157,7 @@ own_flat_log = $(OWN_BUILD)/flat/$(1).$(2).log
 define own_flat_session
 echo "flat-timing $(1) $(2): $(call own_netlist,rfu_top) $(call own_spef,rfu_top,$(2)) $(call own_netlist,rfu_frontend) $(call own_spef,rfu_frontend,$(2)) $(call own_netlist,rfu_bank) $(call own_spef,rfu_bank,$(2))"; \
 (cd $(OWN_ROOT) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) FLAT_SDC=$(call own_sdc,$(1)) \
-  FLAT_CLOCK_SLEW_PS=$(OWN_CLOCK_SLEW_PS) \
+  FLAT_CLOCK_SLEW_PS=$(OWN_CLOCK_SLEW_PS) FLAT_CLOCK_TREE=$(OWN_CLOCK_TREE) FLAT_HOLD_TARGET_PS=$(OWN_FLAT_HOLD_PS) \
   FLAT_TOP_NETLIST=$(call own_netlist,rfu_top) FLAT_TOP_SPEF=$(call own_spef,rfu_top,$(2)) \
   FLAT_FRONTEND_NETLIST=$(call own_netlist,rfu_frontend) FLAT_FRONTEND_SPEF=$(call own_spef,rfu_frontend,$(2)) \
   FLAT_BANK_NETLIST=$(call own_netlist,rfu_bank) FLAT_BANK_SPEF=$(call own_spef,rfu_bank,$(2)) \
@@ -279,3 +303,6 @@ sram-gates-bad:
 	  grep "  sram-gates\|^sram-gates-bad" $(OWN_BUILD)/gates_bad/$$level.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sram-gates-bad: FAIL ($${failed# })"; exit 1; fi; echo "sram-gates-bad: PASS"
+
+include $(OWN_ROOT)/tools/clock_transition.mk
+include $(OWN_ROOT)/tools/hold_report.mk

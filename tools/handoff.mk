@@ -1,6 +1,7 @@
 # Hand-off views of every level of the release OWN_RELEASE, gathered in
-# build/handoff/RELEASE with a manifest. Release 1.5 hands off both parts,
-# build/handoff/1.5 and build/handoff/1.5-1100mhz.
+# build/handoff/RELEASE with a manifest. Releases 1.5 and 1.6 hand off both
+# parts, build/handoff/1.5 and 1.5-1100mhz, build/handoff/1.6 and 1.6-1100mhz.
+# From release 1.6 on the hand-off also lists each level's scan chains.
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff/$(OWN_RELEASE)
@@ -89,8 +90,12 @@ pnr-rfu_top-views-error_source: error-source-top
 # -j could start the top too early. Release 1.1 also starts from the 1.0
 # partitions, since the ECO works on the 1.0 bank and the front end is
 # unchanged.
-ifneq ($(filter 1.5 1.5-1100mhz,$(OWN_RELEASE)),)
-handoff_part := $(if $(filter 1.5-1100mhz,$(OWN_RELEASE)),1100mhz_sram_gating,sram_gating)
+handoff_part_1.5 := sram_gating
+handoff_part_1.5-1100mhz := 1100mhz_sram_gating
+handoff_part_1.6 := hold_recovery
+handoff_part_1.6-1100mhz := 1100mhz_hold_recovery
+ifneq ($(handoff_part_$(OWN_RELEASE)),)
+handoff_part := $(handoff_part_$(OWN_RELEASE))
 handoff-layouts:
 	$(MAKE) --no-print-directory part-$(handoff_part)-layouts
 	$(MAKE) --no-print-directory GRADE=$(handoff_part) pnr-rfu_top-views-spare_cells
@@ -135,15 +140,35 @@ handoff-flat-timing: handoff-layouts
 	  $$(test "$$source" = signoff || echo own_from_signoff=) > $(HANDOFF_WORK)/flat-timing.log 2>&1 || true
 	grep "^flat-timing" $(HANDOFF_WORK)/flat-timing.log
 
+# Scan chains of release 1.6 and later, traced from the netlists that the
+# hand-off ships. At the top only bits SCAN_CHAINS are the top's own chains,
+# and the other bits pass to the partitions.
+HANDOFF_SCAN = $(HANDOFF_WORK)/scan
+handoff_scan := $(filter 1.6 1.6-1100mhz,$(OWN_RELEASE))
+handoff_top_chains := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' $(HANDOFF_ROOT)/flow/rfu_top/config.mk)
+handoff_chain_args_rfu_top = --chains $(or $(handoff_top_chains),$(error flow/rfu_top/config.mk sets no SCAN_CHAINS))
+handoff_scan_levels := $(addprefix handoff-scan-chains-,$(OWN_LEVELS))
+
+.PHONY: handoff-scan-chains $(handoff_scan_levels)
+handoff-scan-chains: $(handoff_scan_levels)
+$(handoff_scan_levels): handoff-scan-chains-%: handoff-layouts
+	mkdir -p $(HANDOFF_SCAN)
+	python3 $(HANDOFF_SCRIPTS)/scan_chains.py $(call own_flow,$*)/6_final.v --level $* $(handoff_chain_args_$*) \
+	  --out $(HANDOFF_SCAN)/scan_chains_$*.csv > $(HANDOFF_SCAN)/$*.log 2>&1 || { cat $(HANDOFF_SCAN)/$*.log; exit 1; }
+	@cat $(HANDOFF_SCAN)/$*.log
+
+handoff_second_1.5 := 1.5-1100mhz
+handoff_second_1.6 := 1.6-1100mhz
+
 handoff: handoff-release
-ifeq ($(OWN_RELEASE),1.5)
-	$(MAKE) --no-print-directory OWN_RELEASE=1.5-1100mhz handoff-release
+ifneq ($(handoff_second_$(OWN_RELEASE)),)
+	$(MAKE) --no-print-directory OWN_RELEASE=$(handoff_second_$(OWN_RELEASE)) handoff-release
 endif
 
-handoff-release: handoff-flat-timing workload-log
+handoff-release: handoff-flat-timing workload-log $(if $(handoff_scan),handoff-scan-chains)
 	python3 $(HANDOFF_SCRIPTS)/port_budgets.py \
 	  $(foreach level,rfu_bank rfu_frontend,$(foreach mode,func shift,$(HANDOFF_ROOT)/constraints/$(level)$(OWN_SDC_SUFFIX).$(mode).sdc)) \
 	  > $(HANDOFF_WORK)/port_budgets.csv
 	python3 $(HANDOFF_SCRIPTS)/handoff.py collect --root $(HANDOFF_ROOT) --release $(OWN_RELEASE) --out $(HANDOFF_DIR) \
 	  --flat $(HANDOFF_FLAT) --budgets $(HANDOFF_WORK)/port_budgets.csv --workload $(HANDOFF_ROOT)/build/workload/$(OWN_RELEASE) \
-	  --spares $(OWN_BUILD)/spare
+	  --spares $(OWN_BUILD)/spare $(if $(handoff_scan),--scan $(HANDOFF_SCAN))

@@ -34,7 +34,8 @@ pnr_before_final := route
 # Hook scripts read by each stage
 pnr_hooks_floorplan := pins.tcl macros.tcl pdn.tcl scan_swap.tcl
 pnr_hooks_place := scan_stitch.tcl vt_plan.tcl place_checks.tcl
-pnr_hooks_cts := cts_repair.tcl vt_plan.tcl $(if $(findstring sram_gating,$(GRADE)),cts_sram_gates.tcl)
+pnr_hooks_cts := cts_repair.tcl vt_plan.tcl $(if $(findstring sram_gating,$(GRADE)),cts_sram_gates.tcl) \
+  $(if $(findstring hold_recovery,$(GRADE)),cts_sram_gates.tcl cts_hold_recovery.tcl clock_slew_repair.tcl scan_order.tcl)
 pnr_hooks_grt :=
 pnr_hooks_route :=
 pnr_hooks_final :=
@@ -44,6 +45,7 @@ pnr_netlist = $(PNR_BUILD)/$(1)/synth/$(1).v
 pnr_sdc = $(firstword $(wildcard $(PNR_ROOT)/constraints/$(1)$(sdc_suffix).flow.sdc) $(PNR_BUILD)/$(1)/pnr-synth-scratch/$(1).sdc)
 pnr_config = $(PNR_ROOT)/flow/$(1)/config$(grade_suffix).mk
 pnr_configs = $(sort $(PNR_ROOT)/flow/$(1)/config.mk $(if $(filter 1100mhz%,$(GRADE)),$(PNR_ROOT)/flow/$(1)/config_1100mhz.mk) \
+  $(if $(findstring hold_recovery,$(GRADE)),$(PNR_ROOT)/flow/$(1)/config_$(subst hold_recovery,sram_gating,$(GRADE)).mk) \
   $(call pnr_config,$(1)))
 pnr_work = $(PNR_BUILD)/$(1)/pnr
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base

@@ -24,14 +24,14 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: build/sim/files.f
 # netlists as for the own checks. Releases 1.1 and 1.2 run the patched bench
 # of the ECO copy, which reads the test cases written again by the patched
 # model, releases 1.3 and 1.4 that of the error source copy, and both parts
-# of release 1.5 that of the SRAM gating copy.
+# of releases 1.5 and 1.6 that of the SRAM gating copy.
 OWN_RELEASE ?= 1.5
 WORKLOAD_ON ?= final
 WORKLOAD_DIR = $(if $(filter rtl,$(WORKLOAD_ON)),build/sim/workload,build/workload)/$(OWN_RELEASE)
 WORKLOAD_LOG = $(WORKLOAD_DIR)/workload.$(WORKLOAD_ON).log
 WORKLOAD_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 WORKLOAD_MODELS := $(addprefix rtl/models/,fakeram_256x128.sv fakeregfile_128x64.sv fakeram_256x64.sv)
-ifneq ($(filter 1.5 1.5-1100mhz,$(OWN_RELEASE)),)
+ifneq ($(filter 1.5 1.5-1100mhz 1.6 1.6-1100mhz,$(OWN_RELEASE)),)
 WORKLOAD_SOURCES := sram-gating-src
 WORKLOAD_RTL_FILES := build/eco/sram_gating/sim/files.f
 WORKLOAD_BENCH := build/eco/sram_gating/src/tb/rfu_tb.sv

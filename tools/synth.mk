@@ -5,15 +5,16 @@ SYNTH_LEVELS := rfu_bank rfu_frontend rfu_top
 
 # Part: empty for the 1.0 GHz part of releases 1.0 to 1.3, 1100mhz for the
 # 1.1 GHz grade (release 1.4), sram_gating and 1100mhz_sram_gating for the two
-# parts of release 1.5. A part has its own design descriptions and layout
-# settings (NAME_PART), builds into a folder of its own, and takes its
-# sources from the copy of its release. The grade's parts share the grade's
-# constraints.
+# parts of release 1.5, hold_recovery and 1100mhz_hold_recovery for those of
+# release 1.6. A part has its own design descriptions and layout settings
+# (NAME_PART), builds into a folder of its own, and takes its sources from the
+# copy of its release. The grade's parts of 1.4 and 1.5 share the grade's
+# constraints, and each part of 1.6 has its own.
 GRADE ?=
 grade_suffix := $(if $(GRADE),_$(GRADE))
-sdc_suffix := $(if $(filter 1100mhz%,$(GRADE)),_1100mhz,$(grade_suffix))
+sdc_suffix := $(if $(filter 1100mhz 1100mhz_sram_gating,$(GRADE)),_1100mhz,$(grade_suffix))
 GRADE_BUILD := build$(if $(GRADE),/$(if $(filter 1100mhz,$(GRADE)),grade,part)_$(GRADE))
-grade_sources := $(if $(findstring sram_gating,$(GRADE)),sram-gating-src,$(if $(GRADE),error-source-src))
+grade_sources := $(if $(or $(findstring sram_gating,$(GRADE)),$(findstring hold_recovery,$(GRADE))),sram-gating-src,$(if $(GRADE),error-source-src))
 SYNTH_THREADS ?= 4
 EQCHECK_WALL_S ?= 1800
 
