@@ -17,6 +17,7 @@ include tools/spare.mk
 include tools/error_source.mk
 include tools/grade.mk
 include tools/sram_gating.mk
+include tools/hold_recovery.mk
 -include model/murphi/model.mk
 
 # Bench, design and lock checks of every level
@@ -50,7 +51,7 @@ ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
-# reads the partitions' reports) and the own checks. Release 1.5, the default,
+# reads the partitions' reports) and the own checks. Release 1.5
 # is both parts (1.0 GHz and the 1.1 GHz grade) laid out again from the copy
 # whose SRAM clock pins are gated, held to release 1.3's pins and outlines.
 # Release 1.4 is the 1.1 GHz grade: release 1.3's function laid out again at
@@ -59,9 +60,12 @@ ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-
 # made from the bank's spare cells in metal and vias only. Release 1.2 is
 # release 1.1 with spare cells added to the routed layout of every level.
 # Release 1.1 is release 1.0 with the error index ECO applied to the routed
-# bank. SIGNOFF_RELEASE = 1.0 to 1.4 runs that release's configurations on its
-# layouts. SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
-SIGNOFF_RELEASE ?= 1.5
+# bank. SIGNOFF_RELEASE = 1.0 to 1.5 runs that release's configurations on its
+# layouts. Release 1.6, the default, lays out both parts again from the 1.5
+# copy with the descriptor's hold budget of 1.6, the scan chains ordered along
+# the clock tree and the 60 ps clock transition held at every pin of the tree.
+# SIGNOFF_ARGS = --record writes the figures to runs/signoff.csv.
+SIGNOFF_RELEASE ?= 1.6
 SIGNOFF_LOGS = build/signoff-logs/$(SIGNOFF_RELEASE)
 SIGNOFF_ARGS ?=
 signoff_configs_1.0 := rfu_bank rfu_frontend rfu_top
@@ -72,13 +76,17 @@ signoff_configs_1.4 := rfu_bank_1100mhz rfu_frontend_1100mhz rfu_top_1100mhz
 signoff_configs_1.5 := rfu_bank_sram_gating rfu_frontend_sram_gating rfu_top_sram_gating \
   rfu_bank_1100mhz_sram_gating rfu_frontend_1100mhz_sram_gating rfu_top_1100mhz_sram_gating
 own_releases_1.5 := 1.5 1.5-1100mhz
+signoff_configs_1.6 := rfu_bank_hold_recovery rfu_frontend_hold_recovery rfu_top_hold_recovery \
+  rfu_bank_1100mhz_hold_recovery rfu_frontend_1100mhz_hold_recovery rfu_top_1100mhz_hold_recovery
+own_releases_1.6 := 1.6 1.6-1100mhz
 signoff_inputs := toolset synth pnr-rfu_bank-views pnr-rfu_frontend-views \
   pnr-rfu_top-typical-views pnr-rfu_top-final $(PNR_BUILD)/rfu_top/pnr/final.def \
-  $(if $(filter 1.1 1.2 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
-  $(if $(filter 1.2 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
-  $(if $(filter 1.3 1.4 1.5,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top) \
+  $(if $(filter 1.1 1.2 1.3 1.4 1.5 1.6,$(SIGNOFF_RELEASE)),eco-start-check eco-top) \
+  $(if $(filter 1.2 1.3 1.4 1.5 1.6,$(SIGNOFF_RELEASE)),spare-start-check spare-layout) \
+  $(if $(filter 1.3 1.4 1.5 1.6,$(SIGNOFF_RELEASE)),source-start-check error-source-synth error-source-top) \
   $(if $(filter 1.4,$(SIGNOFF_RELEASE)),grade-layouts) \
-  $(if $(filter 1.5,$(SIGNOFF_RELEASE)),sram-gating-layouts)
+  $(if $(filter 1.5,$(SIGNOFF_RELEASE)),sram-gating-layouts) \
+  $(if $(filter 1.6,$(SIGNOFF_RELEASE)),hold-recovery-layouts)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(signoff_inputs)
@@ -113,7 +121,15 @@ signoff: signoff-inputs
 	  $(MAKE) --no-print-directory sram-gating-release-checks > $(SIGNOFF_LOGS)/sram-gating-checks.log 2>&1 || status=1; \
 	  echo "SRAM gating: $$(tail -n 1 $(SIGNOFF_LOGS)/sram-gating-checks.log)"; \
 	fi; \
-	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ] || [ "$(SIGNOFF_RELEASE)" = 1.5 ]; then \
+	if [ "$(SIGNOFF_RELEASE)" = 1.6 ]; then \
+	  for part in $(RECOVERY_PARTS); do \
+	    $(MAKE) --no-print-directory part-$$part-check-partitions > $(SIGNOFF_LOGS)/partition-floorplans.$$part.log 2>&1 || status=1; \
+	    echo "floorplan and scan targets of the $$part partitions: $$(tail -n 1 $(SIGNOFF_LOGS)/partition-floorplans.$$part.log)"; \
+	  done; \
+	  $(MAKE) --no-print-directory hold-recovery-release-checks > $(SIGNOFF_LOGS)/hold-recovery-checks.log 2>&1 || status=1; \
+	  echo "hold and clock tree: $$(tail -n 1 $(SIGNOFF_LOGS)/hold-recovery-checks.log)"; \
+	fi; \
+	if [ "$(SIGNOFF_RELEASE)" = 1.3 ] || [ "$(SIGNOFF_RELEASE)" = 1.4 ] || [ "$(SIGNOFF_RELEASE)" = 1.5 ] || [ "$(SIGNOFF_RELEASE)" = 1.6 ]; then \
 	  $(MAKE) --no-print-directory source-start-check > $(SIGNOFF_LOGS)/source-start-after.log 2>&1 || status=1; \
 	  echo "release 1.2 start after the error source ECO: $$(tail -n 1 $(SIGNOFF_LOGS)/source-start-after.log)"; \
 	  $(MAKE) --no-print-directory error-source-masks > $(SIGNOFF_LOGS)/masks.log 2>&1 || status=1; \

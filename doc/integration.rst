@@ -211,14 +211,14 @@ closed against a BUFx2 driver with only 2 fF of wire. Inside, each bit meets
 its port buffer in the strip and then the front end, where each bit that the
 front end reads goes through a buffer to the F0 input register.
 
-The hold that the 0 ps minimum leaves is shared between the two levels. The
-front end's own repair keeps 20 ps of margin behind its descriptor pins (a
-minimum input delay of -20 ps in its constraints), and the top's repair
-delays each descriptor bit in the strip until the front end's hold arcs in
-its timing view are met. The top's flow takes every input as arriving 20 ps
-early, which also covers the gap between the top's reference and the mean
-over all registers that flat timing uses. The sign-off constraints keep the
-0 ps of the table.
+The hold that the 0 ps minimum leaves is shared between the two levels. In
+release 1.6 the front end's constraints take the descriptor at -10 ps from
+their reference, and its repair keeps 20 ps of margin behind its descriptor
+pins. The top's repair delays a descriptor bit in the strip only where the
+front end's hold arcs in its timing view ask for it, with no extra margin of
+its own on the descriptor (it takes the reset and scan inputs 20 ps early).
+Flat timing from the chip's pins keeps at least +8 ps of hold at FF at the
+capture registers. The sign-off constraints keep the 0 ps of the table.
 
 The result leaves the R1 output registers in a 10 um band at the east edge,
 through a buffer at each pin. The 500 ps outside covers the crossing of the
@@ -229,7 +229,17 @@ Clock
 -----
 
 ``clk`` is the only clock, and the block has no asynchronous domain. It
-enters on M5 at the south edge and was closed with a BUFx2 driver. The
+enters on M5 at the south edge and was closed with a BUFx2 driver.
+
+The chip must bring the clock to the ``clk`` pin with a transition of at most
+40 ps at SS. The pin stands in the channel between the south banks, and 75 um
+of wire lead from it to the block's root buffer, which adds about 15 ps: with
+40 ps at the pin the root buffer's input reads 54 ps at SS, and with 45 ps it
+reads 59 ps, against the 60 ps that every pin of the tree keeps. A BUFx2 at
+the pin, which the sign-off constraints take for every port, gives about
+69 ps at the pin and 71 ps at the root buffer's input, so the block's own
+check of release 1.6 lists those two pins as its one miss. The timing views
+leave the clock port's driver out. The
 block's tree balances the top's registers against the partitions' clock pins
 plus the insertion delay that their views give. There is no delayed branch
 at the top.
@@ -295,21 +305,36 @@ Top chains      Cells from                             Cells  Output
 ==============  =====================================  =====  ===========
 0, 1            the top's corridor                     1,169  inverted
 2 to 5          ``u_frontend`` chains 0 to 3           376    as shifted in
-6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,710  as shifted in
-7, 9, 11, 13    chain 1 of ``u_bank0`` to ``u_bank3``  1,697  inverted
+6, 8, 10, 12    chain 0 of ``u_bank0`` to ``u_bank3``  1,703  inverted
+7, 9, 11, 13    chain 1 of ``u_bank0`` to ``u_bank3``  1,704  as shifted in
 ==============  =====================================  =====  ===========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths are
-those of release 1.3, traced by the own scan check. In release 1.0 chain 0
-of each bank had 1,697 cells, the error index ECO of release 1.1 added its
-twelve flops (1,709, inverted), and release 1.3 added the spare flop that
-holds the lookup bit as cell 1,652, between ``u_regs.error_index[0]`` and
-``u_regs.error_index[9]`` (1,710, as shifted in). The patterns of top chains
-6, 8, 10 and 12 must therefore be generated again for release 1.3. The other
-spare flops are in no chain (see Release 1.2). Within a level the scan cells are
-ordered along a serpentine of horizontal bands and cut into chains of equal
-length, so the order of cells in a chain follows placement and must be read
-from the final netlist.
+those of releases 1.4 to 1.6, traced by the own scan check; the 1.0 GHz part
+of release 1.3 had 1,710 and 1,697 cells in a bank's chains 0 and 1. The
+spare flops are in no chain (see Release 1.2).
+
+From release 1.6 on, each level's chains are stitched again after the clock
+tree is built. The flops on one clock net sit together in a chain, the clock
+nets follow a serpentine of 10 um bands over the core, and the flops of one
+net are taken by nearest neighbour. The number of chains, the ports and the
+lengths stay those of release 1.5, but the order of the cells in every chain
+changes with each layout, so patterns must be generated from the netlist of
+the layout that is handed off, and again whenever a new layout is handed off.
+
+The hand-off gives each part's order in ``scan/scan_chains_rfu_bank.csv``,
+``scan_chains_rfu_frontend.csv`` and ``scan_chains_rfu_top.csv``. Each file
+has one row per scan cell with the chain bit, the cell's position counted
+from ``scan_in`` (position 1 takes ``scan_in``, and the last position drives
+``scan_out``, so its value leaves first), the instance name, and the chain's
+length and first and last cell. The first line of each file names the
+netlist that the chains were traced from, with its SHA-256, which is that of
+``netlist/LEVEL.v`` in the same hand-off. The manifest gives every chain's
+length, and ``scan/scan_chains.txt`` gives the lengths with each chain's first
+and last cell. The top's file holds only chains 0 and 1, which are the top's
+own. Top chains 2 to 13 are the partitions' chains (see the table above), so
+top chain 6, for example, has the order of chain 0 in the bank's file, and the
+four banks are alike.
 
 Shift runs at 100 MHz, and each port then has 2,000 ps outside the block in
 and out. ``scan_en`` must change only while ``clk`` runs at the shift rate,
