@@ -18,16 +18,17 @@ OWN_SRAM_MODELS := $(addprefix $(OWN_ROOT)/rtl/models/,fakeram_256x128.sv fakere
 # (variant error_source); its front end is that of 1.2, and its top is the
 # 1.2 top with the 1.3 bank's GDS. Release 1.4 is the 1.1 GHz grade, every
 # level laid out again with spare cells (variant spare_cells in
-# build/grade_1100mhz). Release 1.5, the default, is the SRAM gating copy laid
+# build/grade_1100mhz). Release 1.5 is the SRAM gating copy laid
 # out again in both parts, 1.5 at 1.0 GHz (build/part_sram_gating) and
 # 1.5-1100mhz for the grade (build/part_1100mhz_sram_gating), each with its
-# own constraints and the check of the SRAM clock gates. Release 1.6 lays out
-# both parts again (build/part_hold_recovery and
+# own constraints and the check of the SRAM clock gates. Release 1.6, the
+# default, lays out both parts again (build/part_hold_recovery and
 # build/part_1100mhz_hold_recovery), with the transition judged at every pin
-# of the clock tree, in flat timing and at each level alone. The top's DEF is the one that its sign-off
-# configuration names, because the flow's 6_final.def drops the keep-out's
-# routing blockages.
-OWN_RELEASE ?= 1.5
+# of the clock tree, in flat timing and at each level alone, and flat hold
+# held to +8 ps. The top's DEF is the one that its sign-off configuration
+# names, because the flow's 6_final.def drops the keep-out's routing
+# blockages.
+OWN_RELEASE ?= 1.6
 OWN_FRONTEND_LEF := $(OWN_ROOT)/build/rfu_frontend/views/rfu_frontend.lef
 own_run_rfu_frontend := rfu_frontend
 own_variant_rfu_frontend := base
