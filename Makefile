@@ -47,7 +47,7 @@ equiv-placed-rfu_bank: $(PNR_BUILD)/rfu_bank/pnr/place.v
 
 # What CI runs on every landing
 ci: toolset bench eco-bench eco-bank-512 eco-bank-1024 error-source-bench error-source-bank error-source-hand-mutants coverage mutants synth check-floorplan equiv-placed-rfu_bank early grade-early \
-  sram-gating-bench sram-gating-hand-mutants part-sram_gating-early
+  sram-gating-bench sram-gating-hand-mutants part-hold_recovery-early
 
 # Whole sign-off of every level from synthesis: layouts, views, typical views
 # and the merged GDS first, then the partitions' runs, the top's run (which
