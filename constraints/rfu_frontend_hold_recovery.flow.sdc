@@ -59,3 +59,10 @@ set_output_delay {*}$outside -min 0 $outputs
 # the repair away from real paths, so here it is taken to arrive with the
 # clock. Its hold stays timed.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# Scan chain heads
+# The chains are stitched again after the tree, so a chain's first flop can
+# stand far from its scan_in pin, and the routed hold of that long wire came
+# out up to 6 ps under the repair's margin (+5.0 ps at FF in the first 1.1 GHz
+# bank). Repair here takes the scan inputs 10 ps early; sign-off keeps 0.
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
