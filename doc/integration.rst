@@ -233,14 +233,16 @@ enters on M5 at the south edge and was closed with a BUFx2 driver.
 
 The chip must bring the clock to the ``clk`` pin with a transition of at most
 40 ps at SS. The pin stands in the channel between the south banks, and 75 um
-of wire lead from it to the block's root buffer, which adds about 15 ps: with
-40 ps at the pin the root buffer's input reads 54 ps at SS, and with 45 ps it
-reads 59 ps, against the 60 ps that every pin of the tree keeps. A BUFx2 at
+of wire lead from it to the block's root buffer, which add about 13 ps: with
+40 ps at the pin the root buffer's input reads 53 ps at SS, and with 45 ps it
+reads 58 ps, against the 60 ps that every pin of the tree keeps. A BUFx2 at
 the pin, which the sign-off constraints take for every port, gives about
-69 ps at the pin and 71 ps at the root buffer's input, so the block's own
-check of release 1.6 lists those two pins as its one miss. The timing views
-leave the clock port's driver out. The
-block's tree balances the top's registers against the partitions' clock pins
+86 ps at the pin and 87 ps at the root buffer's input in the 1.0 GHz part
+(80 and 82 ps in the 1.1 GHz part), so the block's own check of release 1.6
+lists those two pins as its one miss. The timing views leave the clock
+port's driver out.
+
+The block's tree balances the top's registers against the partitions' clock pins
 plus the insertion delay that their views give. There is no delayed branch
 at the top.
 

@@ -9,8 +9,8 @@ channel between the south banks, and the nearest row is the corridor's, 75 um
 to the north, where the root buffer sits. The BUFx2 reaches 60 ps at SS at
 about 7.7 fF, and the port's wire alone is 7.3 fF.
 
-Three attempts at the port's wire, on the 1.0 GHz top, each timed at SS by
-the own clock-transition check on the layout flow's parasitics:
+Attempts at the port's wire on the 1.0 GHz top, each timed at SS by the own
+clock-transition check on the layout flow's parasitics:
 
 ==========================================  =========  ==========  =========
 Layout                                      Port net   ``clk``     Root input
@@ -18,7 +18,10 @@ Layout                                      Port net   ``clk``     Root input
 1.5 (M5, twice the spacing)                 7.28 fF    66.1 ps     68.0 ps
 1.6, clock nets on M6 and M7                10.04 fF   86.6 ps     87.9 ps
 1.6, port net at four times the spacing     9.43 fF    81.7 ps     82.8 ps
-1.6, as 1.5                                 (as 1.5)   68.7 ps     70.7 ps
+1.6, stock layers, before the scan change   on M5      68.7 ps     70.7 ps
+1.6, clock nets on M4 to M6                 7.43 fF    67.2 ps     69.2 ps
+1.6, no M7 in the channel                   9.17 fF    79.9 ps     81.0 ps
+1.6, stock layers, release layout           9.96 fF    85.9 ps     87.1 ps
 ==========================================  =========  ==========  =========
 
 1. The repair after the tree cannot place a buffer at the pin: legalized, it
@@ -32,18 +35,30 @@ Layout                                      Port net   ``clk``     Root input
    channel's M5 tracks, which carry the other 30 clock, reset and scan pins,
    had no room for it, and the router took M7 again.
 
-So the port net routes as in 1.5, and the port and the root input stay over
-60 ps at SS: 68.7 and 70.7 ps in the 1.0 GHz part, 66.9 and 68.8 ps in the
-1.1 GHz part (flow parasitics; FF reads under 42 ps). Every other pin of
-the tree is under 60 ps. A buffer at the pin would need a row stub with taps
-and a supply in the channel, which has no power strap below the corridor and
-no free M5 track for one; it is not tried. The miss stands in
-``signoff/pending``.
+Two more layouts tried to keep the port net on M5 without changing its
+spacing. With the top's clock nets kept to M4 to M6, whose only vertical
+layer is M5, the port net ran on M5 again (7.43 fF, 67.2 ps at the port and
+69.2 ps at the root input), but the top's tree changed with it, and the
+strip took 648 hold buffers on the descriptor pins against 340 with the
+stock layers. A global-routing adjustment that took M7 out of the channel
+(``set_global_routing_region_adjustment``, 1.0) did not move the port net:
+it stayed on M7 (9.17 fF, 79.9 and 81.0 ps). Neither is kept.
 
-With a chip clock at the pin in place of the BUFx2, the same layout reads at
-the root input, at SS: 44.4 ps for 30 ps at the pin, 54.4 ps for 40 ps,
-59.4 ps for 45 ps and 64.4 ps for 50 ps. The integration notes ask for at
-most 40 ps at the pin.
+The release layouts therefore route the port net as the router takes it, on
+M7: the port and the root input read 85.9 and 87.1 ps at SS in the 1.0 GHz
+part (9.96 fF) and 80.5 and 81.6 ps in the 1.1 GHz part (9.24 fF; flow
+parasitics; FF reads
+under 41 ps), against 66.1 and 68.0 ps on 1.5's M5 route. Every other pin of
+the tree is under 60 ps at every corner and mode. A buffer at the pin would
+need a row stub with taps and a supply in the channel, which has no power
+strap below the corridor and no free M5 track for one; it is not tried. The
+miss stands in ``signoff/pending``.
+
+With a chip clock at the pin in place of the BUFx2, the release layout of
+the 1.0 GHz part reads at the root input, at SS: 47.7 ps for 35 ps at the
+pin, 52.7 ps for 40 ps and 57.7 ps for 45 ps (an earlier layout, with the
+port net on M5: 54.4 ps for 40 ps and 59.4 ps for 45 ps). The integration
+notes ask for at most 40 ps at the pin.
 
 Sign-off's electrical check of the layout of attempt 2, with
 ``set_max_transition 60 -clock_path`` in the constraints, passed its slew
