@@ -6,9 +6,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Clock transition
-# The specification's 60 ps holds at every pin of the tree, not only at
-# the clock pins, in every mode and at every corner.
-set_max_transition 60 -clock_path [get_clocks clk]
+# The sign-off modes limit every pin of the tree to 60 ps, and the top's flow
+# constraints leave that out. Given the limit, the tree builder aimed the
+# top's leaves at 46 ps instead of its own 37.5 ps and built a tree of 10
+# levels for 12, whose registers clocked 25 ps before the partitions' (flat
+# hold +5.7 ps at FF, run record hold-recovery-4). The repair after the tree
+# holds the nets to the limit instead.
 
 # Scan enable stays free here, unlike in the sign-off modes. The timer passes
 # no clock edge through a clock gate whose enable is held at 1, so a held

@@ -5,9 +5,9 @@
 # and a few long first-level nets read 66 to 71 ps at SS. Every net of the
 # tree whose worst load reads over the target here (below the limit, for the
 # routed wires) gets a stronger driver: a small buffer or inverter takes the
-# next size of its family, and a large one or a clock gate gets a repeater
-# halfway to the loads that read over, since its net is long rather than
-# loaded. The port
+# next size of its family, a large one gets a repeater halfway to the loads
+# that read over, since its net is long rather than loaded, and a clock gate
+# gets a buffer beside it for all its loads. The port
 # net is only reported, because no row stands near the top's clock pin. The
 # rounds repeat, since a larger cell loads the net before it.
 
@@ -148,6 +148,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # A large driver or a gate whose wire is long: a repeater halfway between
     # it and the centre of the loads over the target takes those loads
+    set all_pins $pins
     set far {}
     set sum_x 0.0
     set sum_y 0.0
@@ -163,6 +164,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set location [list [expr {($driver_x + $sum_x / [llength $far]) / 2.0}] [expr {($driver_y + $sum_y / [llength $far]) / 2.0}]]
     set pins $far
+
+    # A gate is too weak for any wire: the buffer stands beside it and takes
+    # all its loads
+    if {[get_property [get_cells -of_objects $driver] is_clock_gate]} {
+      set location [list $driver_x $driver_y]
+      set pins $all_pins
+    }
     set net [get_nets -of_objects $driver]
     puts [format "clock slew repair: %s %.1f ps, a repeater for %d loads" $name $worst [llength $pins]]
     if {[llength $pins] > 1} {
