@@ -31,6 +31,22 @@ rfu_bank_1100mhz,setup_slack_ns,0.061191
 rfu_bank_1100mhz,synth_cells,16855
 rfu_bank_1100mhz,timed_endpoints,18480
 rfu_bank_1100mhz,wire_length_um,102815
+rfu_bank_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
+rfu_bank_1100mhz_hold_recovery,bench_latency_cycles,16
+rfu_bank_1100mhz_hold_recovery,bench_latency_spread_cycles,0
+rfu_bank_1100mhz_hold_recovery,bench_lookups_per_cycle,4
+rfu_bank_1100mhz_hold_recovery,cell_area_um2,2781.62
+rfu_bank_1100mhz_hold_recovery,core_area_um2,7646.04
+rfu_bank_1100mhz_hold_recovery,die_area_um2,8037.6
+rfu_bank_1100mhz_hold_recovery,excepted_endpoints,0
+rfu_bank_1100mhz_hold_recovery,exceptions,1
+rfu_bank_1100mhz_hold_recovery,hold_slack_ns,0.010272
+rfu_bank_1100mhz_hold_recovery,period_ns,0.909
+rfu_bank_1100mhz_hold_recovery,power_mw,34.5091
+rfu_bank_1100mhz_hold_recovery,setup_slack_ns,0.029804
+rfu_bank_1100mhz_hold_recovery,synth_cells,16847
+rfu_bank_1100mhz_hold_recovery,timed_endpoints,18507
+rfu_bank_1100mhz_hold_recovery,wire_length_um,107160
 rfu_bank_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_bank_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_bank_1100mhz_sram_gating,bench_latency_spread_cycles,0
@@ -79,6 +95,22 @@ rfu_bank_error_source,setup_slack_ns,0.032568
 rfu_bank_error_source,synth_cells,17356
 rfu_bank_error_source,timed_endpoints,15018
 rfu_bank_error_source,wire_length_um,102083
+rfu_bank_hold_recovery,bench_descriptors_per_cycle,1
+rfu_bank_hold_recovery,bench_latency_cycles,16
+rfu_bank_hold_recovery,bench_latency_spread_cycles,0
+rfu_bank_hold_recovery,bench_lookups_per_cycle,4
+rfu_bank_hold_recovery,cell_area_um2,2796.68
+rfu_bank_hold_recovery,core_area_um2,7646.04
+rfu_bank_hold_recovery,die_area_um2,8037.6
+rfu_bank_hold_recovery,excepted_endpoints,0
+rfu_bank_hold_recovery,exceptions,1
+rfu_bank_hold_recovery,hold_slack_ns,0.013346
+rfu_bank_hold_recovery,period_ns,1
+rfu_bank_hold_recovery,power_mw,31.4071
+rfu_bank_hold_recovery,setup_slack_ns,0.080199
+rfu_bank_hold_recovery,synth_cells,17172
+rfu_bank_hold_recovery,timed_endpoints,18507
+rfu_bank_hold_recovery,wire_length_um,105044
 rfu_bank_spare_cells,bench_descriptors_per_cycle,1
 rfu_bank_spare_cells,bench_latency_cycles,16
 rfu_bank_spare_cells,bench_latency_spread_cycles,0
@@ -143,6 +175,22 @@ rfu_frontend_1100mhz,setup_slack_ns,0.059548
 rfu_frontend_1100mhz,synth_cells,6264
 rfu_frontend_1100mhz,timed_endpoints,9136
 rfu_frontend_1100mhz,wire_length_um,130813
+rfu_frontend_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
+rfu_frontend_1100mhz_hold_recovery,bench_latency_cycles,16
+rfu_frontend_1100mhz_hold_recovery,bench_latency_spread_cycles,0
+rfu_frontend_1100mhz_hold_recovery,bench_lookups_per_cycle,4
+rfu_frontend_1100mhz_hold_recovery,cell_area_um2,1425.06
+rfu_frontend_1100mhz_hold_recovery,core_area_um2,12561.5
+rfu_frontend_1100mhz_hold_recovery,die_area_um2,13127.2
+rfu_frontend_1100mhz_hold_recovery,excepted_endpoints,0
+rfu_frontend_1100mhz_hold_recovery,exceptions,1
+rfu_frontend_1100mhz_hold_recovery,hold_slack_ns,0.018002
+rfu_frontend_1100mhz_hold_recovery,period_ns,0.909
+rfu_frontend_1100mhz_hold_recovery,power_mw,22.487
+rfu_frontend_1100mhz_hold_recovery,setup_slack_ns,0.01743
+rfu_frontend_1100mhz_hold_recovery,synth_cells,6262
+rfu_frontend_1100mhz_hold_recovery,timed_endpoints,9148
+rfu_frontend_1100mhz_hold_recovery,wire_length_um,127220
 rfu_frontend_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_frontend_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_frontend_1100mhz_sram_gating,bench_latency_spread_cycles,0
@@ -159,6 +207,22 @@ rfu_frontend_1100mhz_sram_gating,setup_slack_ns,0.058195
 rfu_frontend_1100mhz_sram_gating,synth_cells,6262
 rfu_frontend_1100mhz_sram_gating,timed_endpoints,9148
 rfu_frontend_1100mhz_sram_gating,wire_length_um,131137
+rfu_frontend_hold_recovery,bench_descriptors_per_cycle,1
+rfu_frontend_hold_recovery,bench_latency_cycles,16
+rfu_frontend_hold_recovery,bench_latency_spread_cycles,0
+rfu_frontend_hold_recovery,bench_lookups_per_cycle,4
+rfu_frontend_hold_recovery,cell_area_um2,1377.36
+rfu_frontend_hold_recovery,core_area_um2,12561.5
+rfu_frontend_hold_recovery,die_area_um2,13127.2
+rfu_frontend_hold_recovery,excepted_endpoints,0
+rfu_frontend_hold_recovery,exceptions,1
+rfu_frontend_hold_recovery,hold_slack_ns,0.014524
+rfu_frontend_hold_recovery,period_ns,1
+rfu_frontend_hold_recovery,power_mw,20.2957
+rfu_frontend_hold_recovery,setup_slack_ns,0.079959
+rfu_frontend_hold_recovery,synth_cells,6207
+rfu_frontend_hold_recovery,timed_endpoints,9148
+rfu_frontend_hold_recovery,wire_length_um,124686
 rfu_frontend_spare_cells,bench_descriptors_per_cycle,1
 rfu_frontend_spare_cells,bench_latency_cycles,16
 rfu_frontend_spare_cells,bench_latency_spread_cycles,0
