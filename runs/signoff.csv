@@ -287,6 +287,22 @@ rfu_top_1100mhz,setup_slack_ns,0.042348
 rfu_top_1100mhz,synth_cells,5412
 rfu_top_1100mhz,timed_endpoints,13521
 rfu_top_1100mhz,wire_length_um,102710
+rfu_top_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
+rfu_top_1100mhz_hold_recovery,bench_latency_cycles,16
+rfu_top_1100mhz_hold_recovery,bench_latency_spread_cycles,0
+rfu_top_1100mhz_hold_recovery,bench_lookups_per_cycle,4
+rfu_top_1100mhz_hold_recovery,cell_area_um2,1258.76
+rfu_top_1100mhz_hold_recovery,core_area_um2,59772
+rfu_top_1100mhz_hold_recovery,die_area_um2,60855
+rfu_top_1100mhz_hold_recovery,excepted_endpoints,0
+rfu_top_1100mhz_hold_recovery,exceptions,1
+rfu_top_1100mhz_hold_recovery,hold_slack_ns,0.011361
+rfu_top_1100mhz_hold_recovery,period_ns,0.909
+rfu_top_1100mhz_hold_recovery,power_mw,166.019
+rfu_top_1100mhz_hold_recovery,setup_slack_ns,0.038714
+rfu_top_1100mhz_hold_recovery,synth_cells,5412
+rfu_top_1100mhz_hold_recovery,timed_endpoints,13521
+rfu_top_1100mhz_hold_recovery,wire_length_um,102448
 rfu_top_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_top_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_top_1100mhz_sram_gating,bench_latency_spread_cycles,0
@@ -335,6 +351,22 @@ rfu_top_error_source,setup_slack_ns,0.123878
 rfu_top_error_source,synth_cells,5410
 rfu_top_error_source,timed_endpoints,11168
 rfu_top_error_source,wire_length_um,113111
+rfu_top_hold_recovery,bench_descriptors_per_cycle,1
+rfu_top_hold_recovery,bench_latency_cycles,16
+rfu_top_hold_recovery,bench_latency_spread_cycles,0
+rfu_top_hold_recovery,bench_lookups_per_cycle,4
+rfu_top_hold_recovery,cell_area_um2,1284.7
+rfu_top_hold_recovery,core_area_um2,59772
+rfu_top_hold_recovery,die_area_um2,60855
+rfu_top_hold_recovery,excepted_endpoints,0
+rfu_top_hold_recovery,exceptions,1
+rfu_top_hold_recovery,hold_slack_ns,0.012843
+rfu_top_hold_recovery,period_ns,1
+rfu_top_hold_recovery,power_mw,151.002
+rfu_top_hold_recovery,setup_slack_ns,0.095432
+rfu_top_hold_recovery,synth_cells,5410
+rfu_top_hold_recovery,timed_endpoints,13521
+rfu_top_hold_recovery,wire_length_um,101984
 rfu_top_spare_cells,bench_descriptors_per_cycle,1
 rfu_top_spare_cells,bench_latency_cycles,16
 rfu_top_spare_cells,bench_latency_spread_cycles,0
