@@ -73,8 +73,8 @@ set_output_delay {*}$outside -max 610 [get_ports scan_out*]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
 # Scan chain heads
-# The chains are stitched again after the tree, so a chain's first flop can
-# stand far from its scan_in pin, and the routed hold of that long wire came
-# out up to 6 ps under the repair's margin (+5.0 ps at FF in the first 1.1 GHz
-# bank). Repair here takes the scan inputs 10 ps early; sign-off keeps 0.
-set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+# The banks' layout flow takes the scan inputs 10 ps early, since a chain's
+# first flop can now stand far from its scan_in pin. The front end repairs
+# with 20 ps of hold margin already, and at 909 ps the extra buffers on its
+# chain heads left flat setup from scan_in[3] at -10.3 ps (run record
+# hold-recovery-4), so its scan inputs keep the budget of 0.
