@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set split_buffer_cell BUFx12f_ASAP7_75t_R
-# Drivers this large are not made larger: their nets are long, not loaded
+# Drivers this large are made larger only for many loads: with few, their
+# nets are long, not loaded
 set large_sizes {BUFx12f BUFx16f BUFx24}
 set skipped {}
 
@@ -127,11 +128,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     } else {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
+    # A net that the repair's own buffer drives is not mended again: a
+    # second repeater on the same loads only chains delay into one branch
+    if {$inst ne "" && [string match clock_slew_buf* [$inst getName]]} {
+      puts [format "clock slew repair: %s %.1f ps, a repeater already, left" $name $worst]
+      lappend skipped $name
+      continue
+    }
+
     set larger ""
     if {$inst ne ""} {
       set larger [clock_next_size [[$inst getMaster] getName] $buffer_sizes]
     }
-    if {$larger ne "" && [lsearch -exact $large_sizes [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] ""]] < 0} {
+    # A large driver with many loads is loaded rather than long, and grows
+    # too: a repeater would delay only part of its branch
+    set many [expr {[llength $pins] >= 8}]
+    if {$larger ne "" && ($many || [lsearch -exact $large_sizes [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] ""]] < 0)} {
       puts [format "clock slew repair: %s %.1f ps, %s to %s" $name $worst [[$inst getMaster] getName] [$larger getName]]
       $inst swapMaster $larger
       incr resized
@@ -171,29 +183,58 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set location [list $driver_x $driver_y]
       set pins $all_pins
     }
-    set net [get_nets -of_objects $driver]
-    puts [format "clock slew repair: %s %.1f ps, a repeater for %d loads" $name $worst [llength $pins]]
-    if {[llength $pins] > 1} {
-      insert_buffer -buffer_cell $split_buffer_cell -net $net -load_pins $pins -location $location \
-        -buffer_name clock_slew_buf_$inserted -net_name clock_slew_net_$inserted
-    } else {
-      insert_buffer -buffer_cell $split_buffer_cell -load_pins $pins -location $location \
-        -buffer_name clock_slew_buf_$inserted -net_name clock_slew_net_$inserted
-    }
-    # The new buffer drives the loads now; its name carries a number that
-    # the command adds
-    set load_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    set buffer ""
-    foreach iterm [$load_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
+    # Four or more far loads are split along their wider spread, and each
+    # half gets a repeater at its own centre
+    set groups [list [list $location $pins]]
+    if {[llength $pins] >= 4 && ![get_property [get_cells -of_objects $driver] is_clock_gate]} {
+      set placed {}
+      foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+      set xs [lsort -real [lmap entry $placed {lindex $entry 1}]]
+      set ys [lsort -real [lmap entry $placed {lindex $entry 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      set placed [lsort -real -index $axis $placed]
+      set half [expr {[llength $placed] / 2}]
+      set groups {}
+      foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+        set part_x 0.0
+        set part_y 0.0
+        foreach entry $part {
+          set part_x [expr {$part_x + [lindex $entry 1]}]
+          set part_y [expr {$part_y + [lindex $entry 2]}]
+        }
+        lappend groups [list [list [expr {$part_x / [llength $part]}] [expr {$part_y / [llength $part]}]] \
+          [lmap entry $part {lindex $entry 0}]]
       }
     }
-    if {$buffer eq "" || ![string match clock_slew_buf_* [$buffer getName]]} {
-      error "clock slew repair: the buffer for $name was not inserted"
+    foreach group $groups {
+      lassign $group location pins
+      set net [get_nets -of_objects $driver]
+      puts [format "clock slew repair: %s %.1f ps, a repeater for %d loads" $name $worst [llength $pins]]
+      if {[llength $pins] > 1} {
+        insert_buffer -buffer_cell $split_buffer_cell -net $net -load_pins $pins -location $location \
+          -buffer_name clock_slew_buf_$inserted -net_name clock_slew_net_$inserted
+      } else {
+        insert_buffer -buffer_cell $split_buffer_cell -load_pins $pins -location $location \
+          -buffer_name clock_slew_buf_$inserted -net_name clock_slew_net_$inserted
+      }
+      # The new buffer drives the loads now; its name carries a number that
+      # the command adds
+      set load_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set buffer ""
+      foreach iterm [$load_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match clock_slew_buf_* [$buffer getName]]} {
+        error "clock slew repair: the buffer for $name was not inserted"
+      }
+      $load_net setSigType CLOCK
+      incr inserted
     }
-    $load_net setSigType CLOCK
-    incr inserted
   }
 }
 if {[llength $over] > 0} {
