@@ -1910,6 +1910,34 @@ and the descriptor's budget. The configurations are
 ``rfu_{bank,frontend,top}_1100mhz_hold_recovery``, each including the locked
 limits of its level.
 
+After the first layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts changed four things in the steps above (run records
+hold-recovery-2 to hold-recovery-4).
+
+- The top's own timing of the front end's pins, through the front end's
+  timing views, sets the descriptor's delay in the strip. With the front
+  end's budget at -10 ps its views ask for about 10 ps more at the pins, and
+  the top puts a buffer on every descriptor bit in the strip (327 in the
+  1.0 GHz part), so the descriptor as a whole keeps about as many hold buffers
+  as in 1.5; the front end's goal is met and the top's is not.
+- The partitions' layout flow takes the scan inputs 10 ps early (the sign-off
+  modes keep 0 ps), since a chain's first flop can now stand far from its
+  ``scan_in`` pin and the routed hold of that wire came out up to 6 ps under
+  the repair's margin.
+- Given the clock-path limit, the tree builder aims its leaves at 46 ps
+  instead of 37.5 ps. At the top that built a shallower tree whose registers
+  clocked 25 ps before the partitions', so the top's flow constraints leave
+  the limit out and the repair after the tree mends the top's nets over
+  55 ps only. The partitions keep the limit in their flow: without it the
+  front end's SRAM gates hung on one long first-level net again. Their
+  latest registers clock later than in 1.5 (the front end's port registers
+  +26 to +41 ps from the mean at SS), which leaves the 1.1 GHz part's flat
+  setup thin.
+- A clock gate whose net reads over gets its buffer beside the gate, since a
+  repeater halfway left the weak gate driving a long wire.
+
 Targets of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
 

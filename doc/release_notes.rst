@@ -5,14 +5,38 @@ Sharda-RFU was first released at 1.0 GHz as release 1.0. The RTL of that
 release is frozen in ``rtl/``, and the RTL changes of later releases are
 patches in ``eco/``, applied to a copy of the released sources. Each release
 below was rebuilt from a clean checkout of its commit with ``make signoff``
-and gave SIGNOFF PASS at every level. The configurations of every release
-stay in ``signoff/``, and ``make signoff SIGNOFF_RELEASE=1.4`` (or ``1.3``,
-``1.2``, ``1.1``, ``1.0``) runs one release with its own checks.
+and gave SIGNOFF PASS at every level; release 1.6's own checks keep one
+miss (below). The configurations of every release stay in ``signoff/``, and
+``make signoff SIGNOFF_RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``,
+``1.0``) runs one release with its own checks.
 ``rfu_frontend_spare_cells`` serves releases 1.2 and 1.3. The newest release
 comes first.
 
 Each IR figure names its rail (VDD or VSS) or is marked as the worse of the
 two, which is the one figure that sign-off reports for a level.
+
+Release 1.6: hold and clock tree
+--------------------------------
+
+Release 1.6 (run release-1.6) lays out the function of release 1.5 again in
+both parts, in the outlines and with the pins of release 1.3, to recover
+hold buffers and to hold the clock transition at every pin of the tree (plan,
+Release 1.6: hold and clock tree). No RTL, bench, case or model changed. The
+scan chains are stitched again after the clock tree along its nets, the front
+end takes the descriptor's earliest arrival at -10 ps (it was -20 ps), every
+sign-off mode limits the transition on clock paths to 60 ps, and a step
+after the tree holds the tree's nets to it. The README gives the release's
+targets table. The runs are hold-recovery-1 (the diagnosis of 1.5) to
+hold-recovery-4 and release-1.6, and the design review its rows H-1 to H-9.
+
+The hold buffers of the unit fall from 5,326 to 2,971 in the 1.0 GHz part
+and from 5,225 to about 2,700 in the 1.1 GHz part, nearly all of it at the
+scan inputs, whose chain neighbours now share a clock net. The descriptor
+keeps about as many as before: the top's own timing of the front end's pins
+takes back in the port buffer strip what the front end no longer builds. The
+top's ``clk`` port and its root buffer's input stay over 60 ps at SS with the
+BUFx2 that the limits put on every port (``signoff/pending``), and the
+integration notes ask the chip for at most 40 ps at the pin.
 
 Release 1.5: SRAM clock gating
 ------------------------------

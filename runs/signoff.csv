@@ -179,18 +179,18 @@ rfu_frontend_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
 rfu_frontend_1100mhz_hold_recovery,bench_latency_cycles,16
 rfu_frontend_1100mhz_hold_recovery,bench_latency_spread_cycles,0
 rfu_frontend_1100mhz_hold_recovery,bench_lookups_per_cycle,4
-rfu_frontend_1100mhz_hold_recovery,cell_area_um2,1425.06
+rfu_frontend_1100mhz_hold_recovery,cell_area_um2,1403.34
 rfu_frontend_1100mhz_hold_recovery,core_area_um2,12561.5
 rfu_frontend_1100mhz_hold_recovery,die_area_um2,13127.2
 rfu_frontend_1100mhz_hold_recovery,excepted_endpoints,0
 rfu_frontend_1100mhz_hold_recovery,exceptions,1
-rfu_frontend_1100mhz_hold_recovery,hold_slack_ns,0.018002
+rfu_frontend_1100mhz_hold_recovery,hold_slack_ns,0.014677
 rfu_frontend_1100mhz_hold_recovery,period_ns,0.909
-rfu_frontend_1100mhz_hold_recovery,power_mw,22.487
-rfu_frontend_1100mhz_hold_recovery,setup_slack_ns,0.01743
+rfu_frontend_1100mhz_hold_recovery,power_mw,22.4306
+rfu_frontend_1100mhz_hold_recovery,setup_slack_ns,0.041541
 rfu_frontend_1100mhz_hold_recovery,synth_cells,6262
 rfu_frontend_1100mhz_hold_recovery,timed_endpoints,9148
-rfu_frontend_1100mhz_hold_recovery,wire_length_um,127220
+rfu_frontend_1100mhz_hold_recovery,wire_length_um,130563
 rfu_frontend_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_frontend_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_frontend_1100mhz_sram_gating,bench_latency_spread_cycles,0
@@ -291,18 +291,18 @@ rfu_top_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
 rfu_top_1100mhz_hold_recovery,bench_latency_cycles,16
 rfu_top_1100mhz_hold_recovery,bench_latency_spread_cycles,0
 rfu_top_1100mhz_hold_recovery,bench_lookups_per_cycle,4
-rfu_top_1100mhz_hold_recovery,cell_area_um2,1258.76
+rfu_top_1100mhz_hold_recovery,cell_area_um2,1262.48
 rfu_top_1100mhz_hold_recovery,core_area_um2,59772
 rfu_top_1100mhz_hold_recovery,die_area_um2,60855
 rfu_top_1100mhz_hold_recovery,excepted_endpoints,0
 rfu_top_1100mhz_hold_recovery,exceptions,1
-rfu_top_1100mhz_hold_recovery,hold_slack_ns,0.011361
+rfu_top_1100mhz_hold_recovery,hold_slack_ns,0.009147
 rfu_top_1100mhz_hold_recovery,period_ns,0.909
-rfu_top_1100mhz_hold_recovery,power_mw,166.019
-rfu_top_1100mhz_hold_recovery,setup_slack_ns,0.038714
+rfu_top_1100mhz_hold_recovery,power_mw,165.992
+rfu_top_1100mhz_hold_recovery,setup_slack_ns,0.079186
 rfu_top_1100mhz_hold_recovery,synth_cells,5412
 rfu_top_1100mhz_hold_recovery,timed_endpoints,13521
-rfu_top_1100mhz_hold_recovery,wire_length_um,102448
+rfu_top_1100mhz_hold_recovery,wire_length_um,102151
 rfu_top_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_top_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_top_1100mhz_sram_gating,bench_latency_spread_cycles,0
