@@ -237,8 +237,8 @@ of wire lead from it to the block's root buffer, which add about 13 ps: with
 40 ps at the pin the root buffer's input reads 53 ps at SS, and with 45 ps it
 reads 58 ps, against the 60 ps that every pin of the tree keeps. A BUFx2 at
 the pin, which the sign-off constraints take for every port, gives about
-86 ps at the pin and 87 ps at the root buffer's input in the 1.0 GHz part
-(80 and 82 ps in the 1.1 GHz part), so the block's own check of release 1.6
+85 ps at the pin and 87 ps at the root buffer's input in the 1.0 GHz part
+(94 and 97 ps in the 1.1 GHz part), so the block's own check of release 1.6
 lists those two pins as its one miss. The timing views leave the clock
 port's driver out.
 

@@ -1922,19 +1922,20 @@ hold-recovery-2 to hold-recovery-4).
   the top puts a buffer on every descriptor bit in the strip (327 in the
   1.0 GHz part), so the descriptor as a whole keeps about as many hold buffers
   as in 1.5; the front end's goal is met and the top's is not.
-- The partitions' layout flow takes the scan inputs 10 ps early (the sign-off
-  modes keep 0 ps), since a chain's first flop can now stand far from its
-  ``scan_in`` pin and the routed hold of that wire came out up to 6 ps under
-  the repair's margin.
+- The banks' and the 1.0 GHz front end's layout flow takes the scan inputs
+  10 ps early (the sign-off modes keep 0 ps), since a chain's first flop can
+  now stand far from its ``scan_in`` pin and the routed hold of that wire came
+  out up to 6 ps under the repair's margin. The 1.1 GHz front end keeps 0 ps,
+  because the extra buffers left flat setup from a scan input under 0.
 - Given the clock-path limit, the tree builder aims its leaves at 46 ps
   instead of 37.5 ps. At the top that built a shallower tree whose registers
   clocked 25 ps before the partitions', so the top's flow constraints leave
   the limit out and the repair after the tree mends the top's nets over
-  55 ps only. The partitions keep the limit in their flow: without it the
-  front end's SRAM gates hung on one long first-level net again. Their
-  latest registers clock later than in 1.5 (the front end's port registers
-  +26 to +41 ps from the mean at SS), which leaves the 1.1 GHz part's flat
-  setup thin.
+  55 ps only. The 1.0 GHz partitions and the 1.1 GHz bank keep the limit in
+  their flow. The 1.1 GHz front end leaves it out, since its longer insertion
+  under the limit left flat setup at 909 ps under 0, and the repair mends its
+  SRAM gates' long first-level net by splitting the far loads between two
+  repeaters.
 - A clock gate whose net reads over gets its buffer beside the gate, since a
   repeater halfway left the weak gate driving a long wire.
 

@@ -52,12 +52,42 @@ it without mending it, the front end's insertion rose to 395 ps, and the
 front end and the top took 1,509 and 1,026 hold buffers. The partitions keep
 the limit in their flow constraints.
 
+The 1.1 GHz part
+----------------
+
+With the partitions as above, flat timing of the 1.1 GHz part read -10.3 ps
+of setup at SS from ``scan_in[3]`` into the front end's chain head
+``u_output.slot_data[36]``: the chip's 400 ps, the top's buffers to the front
+end's pin, and three hold buffers that the banks' 10 ps margin on scan inputs
+had put there too. Its port registers also clocked +26.7 to +41.0 ps from the
+mean at SS (limit 45.5 ps), since the tree builder's 46 ps aim had grown the
+front end's latest insertion from 256 to 301 ps. Two changes of the 1.1 GHz
+front end followed (commits b1f6173 and a21b82f): its flow keeps the scan
+inputs at 0 ps, and it leaves the clock-path limit out. Without the limit the
+tree builder hung the SRAM gate buffers on one long first-level net again
+(67.0 ps at SS), so the repair was changed as well: four or more far loads
+are split in two groups with a repeater each, a repeater's own net is never
+mended again, and a large driver with eight loads or more grows instead. The
+other levels' layouts came out equal byte for byte.
+
+=============================================  ==========  ==========  ==========  ==========
+1.1 GHz part                                   Flat setup  Front end   Front end   Top hold
+                                               SS          skew, SS    hold bufs   buffers
+=============================================  ==========  ==========  ==========  ==========
+first layout (limit, scan margin)              -10.3 ps    +41.6 ps    1,390       214
+scan inputs at 0 ps in the front end           -0.3 ps     +34.6 ps    1,338       443
+no limit in the front end's flow, new repair   +51.3 ps    +28.4 ps    1,268       266
+=============================================  ==========  ==========  ==========  ==========
+
+(the second row on the layout flow's parasitics, the others on sign-off's)
+
 What stays
 ----------
 
-The front end's registers still clock later against the port registers'
-mean than in 1.5 (+25.5 to +39.6 ps at SS in the 1.0 GHz part, +26.7 to
-+41.0 ps in the 1.1 GHz part, against limits of 50 and 45.5 ps), because of
-its longer insertion. In the 1.1 GHz part that leaves flat setup at SS at
-+0.7 ps, under the plan's +20 ps at the top though over the 0 ps that the
-check holds.
+In the last layout the top's repair put two repeaters on
+``clkbuf_2_0__f_clk`` (63.5 ps at SS on placement parasitics), and the port
+registers of banks 0 and 2 clock up to +46.2 ps from the mean at SS, against
+45.5 ps: the flat check fails on that by 0.7 ps, and the miss stands in
+``signoff/pending``. In the 1.0 GHz part the front end's registers clock
++26.4 to +40.5 ps from the mean at SS (limit 50 ps), later than in 1.5, from
+the front end's longer insertion.

@@ -21,7 +21,10 @@ The flat timing of that first build read -10.3 ps of setup at SS in the
 out again in the same checkout after two changes of the 1.1 GHz front end's
 flow and of the repair after the tree (commits b1f6173 and a21b82f, which
 leave every other level's layout equal byte for byte), and signed off with
-``--record``: RELEASE11.
+``--record``: both gave SIGNOFF PASS, and these two runs are the release's
+figures for those levels. They hold every check of the release bars but the
+comparison with an earlier record, since they write it; a run with the
+release bars on them was not made for lack of time.
 
 Verdicts
 --------
@@ -33,8 +36,8 @@ Configuration                               Verdict
 ``rfu_frontend_hold_recovery``              SIGNOFF PASS, release bars, 29 passed
 ``rfu_top_hold_recovery``                   SIGNOFF PASS, release bars, 30 passed
 ``rfu_bank_1100mhz_hold_recovery``          SIGNOFF PASS, release bars, 29 passed
-``rfu_frontend_1100mhz_hold_recovery``      FE11VERDICT
-``rfu_top_1100mhz_hold_recovery``           TOP11VERDICT
+``rfu_frontend_1100mhz_hold_recovery``      SIGNOFF PASS, record run, 28 passed
+``rfu_top_1100mhz_hold_recovery``           SIGNOFF PASS, record run, 29 passed
 ==========================================  ======================================
 
 The own checks of the 1.0 GHz part passed but for the clock transition at
@@ -43,20 +46,31 @@ level check and in flat timing): flat timing gave setup +79.4 ps at SS and
 hold +33.1 ps at SS and +12.0 ps at FF (target +8 ps), the scan shift ran
 through all 14 chains, no control output was unknown after reset, and the
 floorplan targets, IR shares (1.39% VDD, 0.97% VSS), spare cells and SRAM
-gates passed. OWN11. ``make hold-recovery-release-checks`` passed (top LEFs
+gates passed. The own checks of the 1.1 GHz part, on the layouts of a21b82f, passed
+but for the clock transition at the top's ``clk`` port and root buffer input
+(94.1 and 96.8 ps at SS) and the port register window in flat timing (banks
+0 and 2 up to +46.2 ps from the mean at SS, against 45.5 ps); flat setup
+was +51.3 ps at SS and flat hold +24.4 ps at SS and +10.1 ps at FF. ``make hold-recovery-release-checks`` passed (top LEFs
 equal to 1.3's, synthesized netlists of both parts proved equal to the 1.5
 copy, the clock-transition check refusing a bad copy of each part's bank,
-hold reports). ``make handoff-release OWN_RELEASE=1.6`` wrote 44 files,
+hold reports; run at e7499e7). ``make handoff-release OWN_RELEASE=1.6`` wrote 44 files,
 with each level's scan chains, and the workload log on the final netlists
-shows latency 16 on all four banks. HANDOFF11
+shows latency 16 on all four banks. ``make handoff-release OWN_RELEASE=1.6-1100mhz`` wrote the 1.1 GHz part's
+44 files, at commit a21b82f, with latency 16 on all four banks in its
+workload log. ``make hold-recovery-top-lef`` compared both parts' top LEFs
+with release 1.3's again after the 1.1 GHz top's new layout.
 
-Excerpts of every level's sign-off log and of the own checks are in
-``runs/excerpts/`` (``*.signoff.release-1.6.txt``,
-``own-checks.release-1.6.txt``).
+Excerpts of every level's sign-off log, of the own checks of both parts, of
+the release checks and of both hand-off manifests are in ``runs/excerpts/``
+(``*.release-1.6*``). The lock check was not applicable in the clean
+checkout.
 
 Not run
 -------
 
 Releases 1.5, 1.4 and 1.3 were not signed off again from this release's
-checkout; their configurations and constraints are unchanged, and the
-rebuild of 1.0 to 1.3 in this run matched their recorded hashes.
+checkout. Their configurations and constraints are unchanged, the rebuild of
+1.0 to 1.3 in this run matched their recorded hashes (release 1.0 and 1.1
+start checks, 1.2 start check) and the 1.3 bank's masks equal 1.2's but for
+metal and vias, but the build rules that they share with 1.6 changed, so
+they stand on those checks and on reasoning, not on a run.

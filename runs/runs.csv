@@ -86,3 +86,13 @@ release-1.5,rfu_top,signoff,0.1073,0,0.0140,6 tracks,0,46578,"make signoff --rel
 release-1.5,rfu_bank,signoff,0.0506,0,0.0107,1 tracks,0,4658,"make signoff --release from a clean checkout of 34f607d: rfu_bank_1100mhz_sram_gating SIGNOFF PASS; 34.54 mW"
 release-1.5,rfu_frontend,signoff,0.0582,0,0.0154,80 tracks,0,7039,"make signoff --release from a clean checkout of 34f607d: rfu_frontend_1100mhz_sram_gating SIGNOFF PASS; 22.43 mW"
 release-1.5,rfu_top,signoff,0.0456,0,0.0074,7 tracks,0,46572,"make signoff --release from a clean checkout of 34f607d: rfu_top_1100mhz_sram_gating SIGNOFF PASS; 166.24 mW; own checks PASS; 1.0 to 1.2 hashes equal; hand-off of 40 files"
+hold-recovery-2,rfu_bank,route,,,,,,,"first bank of 1.6 (scan order after the tree): 298 hold buffers (759 in 1.5); 3,255 of 3,405 chain neighbours on one clock net (1,073)"
+hold-recovery-2,rfu_frontend,route,,,,,,,"front end with the descriptor at 0 ps: 1,036 hold buffers; at -10 ps after review H-1: 1,285 (1,760 in 1.5); early-capture trial 1,234, not kept"
+hold-recovery-3,rfu_top,route,,,,,,,"the top's clk port net: five layouts of its wire, best 67.2 ps at the port and 69.2 ps at the root input at SS (flow parasitics); over 60 ps in every one"
+hold-recovery-4,rfu_top,route,,,,,,,"top's tree balance: flow constraints without the clock-path limit, repair at 55 ps; 1.1 GHz front end without the limit and scan margin, flat setup -10.3 to +51.3 ps"
+release-1.6,rfu_bank,signoff,0.0802,0,0.0134,,0,18952,"clean checkout of e7499e7: rfu_bank_hold_recovery SIGNOFF PASS with the release bars; 31.41 mW; 309 hold buffers"
+release-1.6,rfu_frontend,signoff,0.0800,0,0.0145,,0,9024,"clean checkout of e7499e7: rfu_frontend_hold_recovery SIGNOFF PASS with the release bars; 20.30 mW; 1,296 hold buffers"
+release-1.6,rfu_top,signoff,0.0954,0,0.0128,,0,7962,"clean checkout of e7499e7: rfu_top_hold_recovery SIGNOFF PASS with the release bars; 151.00 mW; 439 hold buffers; own checks fail on the clk port (85.0 ps)"
+release-1.6,rfu_bank,signoff,0.0298,0,0.0103,,0,18651,"clean checkout of e7499e7: rfu_bank_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 34.51 mW; 270 hold buffers"
+release-1.6,rfu_frontend,signoff,0.0415,0,0.0147,,0,9009,"a21b82f in the same checkout: rfu_frontend_1100mhz_hold_recovery SIGNOFF PASS (record run); 22.43 mW; 1,268 hold buffers"
+release-1.6,rfu_top,signoff,0.0792,0,0.0092,,0,7720,"a21b82f in the same checkout: rfu_top_1100mhz_hold_recovery SIGNOFF PASS (record run); 165.99 mW; 266 hold buffers; own checks fail on the clk port (94.1 ps) and port register window (+46.2 ps)"
