@@ -30,7 +30,7 @@ targets table. The runs are hold-recovery-1 (the diagnosis of 1.5) to
 hold-recovery-4 and release-1.6, and the design review its rows H-1 to H-9.
 
 The hold buffers of the unit fall from 5,326 to 2,971 in the 1.0 GHz part
-and from 5,225 to about 2,700 in the 1.1 GHz part, nearly all of it at the
+and from 5,225 to 2,614 in the 1.1 GHz part, nearly all of it at the
 scan inputs, whose chain neighbours now share a clock net. The descriptor
 keeps about as many as before: the top's own timing of the front end's pins
 takes back in the port buffer strip what the front end no longer builds. The
