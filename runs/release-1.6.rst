@@ -21,10 +21,9 @@ The flat timing of that first build read -10.3 ps of setup at SS in the
 out again in the same checkout after two changes of the 1.1 GHz front end's
 flow and of the repair after the tree (commits b1f6173 and a21b82f, which
 leave every other level's layout equal byte for byte), and signed off with
-``--record``: both gave SIGNOFF PASS, and these two runs are the release's
-figures for those levels. They hold every check of the release bars but the
-comparison with an earlier record, since they write it; a run with the
-release bars on them was not made for lack of time.
+``--record`` (commit 10e8102 carries those records), then with
+``--release``, each into an output folder of its own: both gave SIGNOFF PASS
+with the release bars.
 
 Verdicts
 --------
@@ -36,8 +35,8 @@ Configuration                               Verdict
 ``rfu_frontend_hold_recovery``              SIGNOFF PASS, release bars, 29 passed
 ``rfu_top_hold_recovery``                   SIGNOFF PASS, release bars, 30 passed
 ``rfu_bank_1100mhz_hold_recovery``          SIGNOFF PASS, release bars, 29 passed
-``rfu_frontend_1100mhz_hold_recovery``      SIGNOFF PASS, record run, 28 passed
-``rfu_top_1100mhz_hold_recovery``           SIGNOFF PASS, record run, 29 passed
+``rfu_frontend_1100mhz_hold_recovery``      SIGNOFF PASS, release bars, 29 passed
+``rfu_top_1100mhz_hold_recovery``           SIGNOFF PASS, release bars, 30 passed
 ==========================================  ======================================
 
 The own checks of the 1.0 GHz part passed but for the clock transition at

@@ -94,5 +94,5 @@ release-1.6,rfu_bank,signoff,0.0802,0,0.0134,,0,18952,"clean checkout of e7499e7
 release-1.6,rfu_frontend,signoff,0.0800,0,0.0145,,0,9024,"clean checkout of e7499e7: rfu_frontend_hold_recovery SIGNOFF PASS with the release bars; 20.30 mW; 1,296 hold buffers"
 release-1.6,rfu_top,signoff,0.0954,0,0.0128,,0,7962,"clean checkout of e7499e7: rfu_top_hold_recovery SIGNOFF PASS with the release bars; 151.00 mW; 439 hold buffers; own checks fail on the clk port (85.0 ps)"
 release-1.6,rfu_bank,signoff,0.0298,0,0.0103,,0,18651,"clean checkout of e7499e7: rfu_bank_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 34.51 mW; 270 hold buffers"
-release-1.6,rfu_frontend,signoff,0.0415,0,0.0147,,0,9009,"a21b82f in the same checkout: rfu_frontend_1100mhz_hold_recovery SIGNOFF PASS (record run); 22.43 mW; 1,268 hold buffers"
-release-1.6,rfu_top,signoff,0.0792,0,0.0092,,0,7720,"a21b82f in the same checkout: rfu_top_1100mhz_hold_recovery SIGNOFF PASS (record run); 165.99 mW; 266 hold buffers; own checks fail on the clk port (94.1 ps) and port register window (+46.2 ps)"
+release-1.6,rfu_frontend,signoff,0.0415,0,0.0147,,0,9009,"a21b82f in the same checkout: rfu_frontend_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 22.43 mW; 1,268 hold buffers"
+release-1.6,rfu_top,signoff,0.0792,0,0.0092,,0,7720,"a21b82f in the same checkout: rfu_top_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 165.99 mW; 266 hold buffers; own checks fail on the clk port (94.1 ps) and port register window (+46.2 ps)"
