@@ -379,33 +379,25 @@ project's own memory models in ``rtl/models``.
 Timing and sign-off
 -------------------
 
-In run top-4 every check of every level passed. The worst slacks were:
+Release 1.6 (run release-1.6) gives SIGNOFF PASS at every level of both
+parts with the release bars. The worst slacks were:
 
-===========  ==========  =========
-Level        Setup (SS)  Hold (FF)
-===========  ==========  =========
-top          +123.8 ps   +9.3 ps
-bank         +32.5 ps    +9.8 ps
-front end    +68.5 ps    +9.6 ps
-===========  ==========  =========
+===========  ======================  ======================
+Level        1.0 GHz, setup / hold   1.1 GHz, setup / hold
+===========  ======================  ======================
+top          +95.4 / +12.8 ps        +79.2 / +9.2 ps
+bank         +80.2 / +13.4 ps        +29.8 / +10.3 ps
+front end    +80.0 / +14.5 ps        +41.5 / +14.7 ps
+===========  ======================  ======================
 
-Flat timing of the three levels together, on sign-off's netlists and
-parasitics of run top-4, passes in both modes:
-
-=====  ======  ===========  ==========
-Mode   Corner  Setup        Hold
-=====  ======  ===========  ==========
-func   SS      +32.6 ps     +23.7 ps
-func   FF      +267.9 ps    +9.3 ps
-shift  SS                   +23.7 ps
-shift  FF                   +9.3 ps
-=====  ======  ===========  ==========
-
-The verdicts of run top-4 still read FAIL, but only on the figures recorded
-from the run before and on two pending rows under which nothing failed any
-more. Those rows have since been removed, and the pending list is empty. Run
-release-1.0 rebuilt the same layouts from a clean checkout and gave SIGNOFF
-PASS at every level (see Release 1.0 below).
+Setup is at SS and hold at FF. Flat timing of the three levels together, on
+sign-off's netlists and parasitics, reads setup +79.4 ps (+51.3 ps) at SS
+and hold +33.1 ps (+24.4 ps) at SS and +12.0 ps (+10.1 ps) at FF, the
+1.1 GHz part in brackets. The flat check fails on the clock transition at the
+``clk`` port (see Clock), and in the 1.1 GHz part on the port registers of
+banks 0 and 2, which clock up to +46.2 ps from the mean of the port
+registers at SS against 45.5 ps. The figures of earlier releases are in the
+release notes.
 
 Estimated or not checked
 ------------------------
