@@ -646,5 +646,7 @@ reaches it, and it can write any memory there. After a shift through the
 chains, software must therefore treat every memory as unknown and restore it
 as after power-up. Before the chains are stitched (in the RTL and the
 synthesized netlist) the flip-flops keep their own values through a shift, so
-there the memories keep every entry that the descriptors in flight did not
-write.
+there the replication list and the member table keep every entry that the
+descriptors in flight did not write. A lookup whose list read falls in a
+shift cycle uses the entry of the last list read, so after such a shift every
+bucket must be treated as unknown there too.
