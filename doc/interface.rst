@@ -219,7 +219,9 @@ Target  Name                  Where  Address     Data
                                      10 half     read: 64 bits, half 0 is bits 63:0
 3       bucket                bank   9:0 index   write: bucket fields 17:0, flip mask 63:32;
                                                  read: bucket read word
-4       set pending           bank   9:0 index   write: bits 15:8, 16 and 17; read is an error
+4       set pending           bank   9:0 index   write: bits 15:8, 16 and 17; read is a
+                                                 configuration error that reaches no bank,
+                                                 so no slot is valid
 5       member                bank   7:0 entry   write and read: bits 29:0
 6       liveness              bank   2:0 word    write and read: bits 31:0
 7       bank register         bank   3:0         32 bits, see bank registers
@@ -292,9 +294,9 @@ the ASCII string "123456789" is 0xCBF43926 for CRC-32 and 0xE3069283 for
 CRC-32C.
 
 The group field selects a list entry. For each valid destination the bank
-is LAG bits 5:4 and the bucket index within the bank is LAG bits 3:0 followed
-by the low ``log2(BUCKETS_PER_BANK) - 4`` bits of the selected hash. So with
-1,024 buckets a LAG owns 64 buckets.
+is LAG bits 5:4 and the bucket index within the bank holds LAG bits 3:0 in
+its top four bits and, below them, the low ``log2(BUCKETS_PER_BANK) - 4``
+bits of the selected hash. So with 1,024 buckets a LAG owns 64 buckets.
 
 Software places the LAGs of one group in different banks. If two valid
 destinations still name one bank, the lowest such slot is looked up and each
@@ -457,10 +459,12 @@ Address  Name             Access  Contents
 12-15    none             RO      read 0
 =======  ===============  ======  =================================================
 
-RC counters are 32 bits, wrap, and are cleared by any write. A bank's
-LAG within the bank is LAG bits 3:0. Register accesses happen in cycle
-``c + 10``, with the lookups, so a read counts every lookup that arrived
-before it. Writes to read-only registers are ignored.
+Bits that hold no field read 0.
+
+RC counters are 32 bits, wrap, and are cleared by any write, never by a
+read. A bank's LAG within the bank is LAG bits 3:0. Register accesses happen
+in cycle ``c + 10``, with the lookups, so a read counts every lookup that
+arrived before it. Writes to read-only registers are ignored.
 
 Error index
 ^^^^^^^^^^^
