@@ -131,7 +131,7 @@ own_sdc = $(OWN_ROOT)/constraints/rfu_top$(OWN_SDC_SUFFIX).$(1).sdc
 # own when the release's whole run has written them, else the layout flow's
 own_signoff = $(OWN_ROOT)/build/signoff/$(own_run_$(1))
 own_flow = $(OWN_LAYOUTS)/$(1)/pnr/results/asap7/$(1)/$(own_variant_$(1))
-own_corner_tag = $(if $(filter slow,$(1)),SS,FF)
+own_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 own_from_signoff = $(and $(wildcard $(call own_signoff,$(1))/layout/final.v),$(wildcard $(call own_signoff,$(1))/parasitics/SS.spef),$(wildcard $(call own_signoff,$(1))/parasitics/FF.spef))
 own_netlist = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/layout/final.v,$(call own_flow,$(1))/6_final.v)
 own_spef = $(if $(call own_from_signoff,$(1)),$(call own_signoff,$(1))/parasitics/$(call own_corner_tag,$(2)).spef,$(call own_flow,$(1))/6_final.spef)

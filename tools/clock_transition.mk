@@ -40,7 +40,7 @@ endef
 clock-transition:
 	@mkdir -p $(OWN_BUILD)/clock_transition
 	@status=0; \
-	$(foreach level,$(OWN_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(call own_transition_session,$(level),$(mode),$(corner))))) \
+	$(foreach level,$(OWN_LEVELS),$(foreach mode,func shift,$(foreach corner,slow typical fast,$(call own_transition_session,$(level),$(mode),$(corner))))) \
 	if [ $$status -ne 0 ]; then echo "clock-transition: FAIL"; exit 1; fi; echo "clock-transition: PASS"
 
 # The check seen failing on a bad copy of the bank: its clock leaf buffer with
