@@ -42,8 +42,9 @@ if {[info exists ::env(CLOCK_TRANSITION_PS)] && $::env(CLOCK_TRANSITION_PS) ne "
 }
 
 # Libraries of the corner
-if {![dict exists {slow SS fast FF} $corner]} { fail "unknown corner $corner" }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} { fail "unknown corner $corner" }
+set corner_tag [dict get $corner_tags $corner]
 set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 # The kit ships a later SIMPLE release beside the one that the layout flow reads: take the flow's
