@@ -1,15 +1,15 @@
 # Clock transition repair after the tree
 #
 # The constraints limit the transition on clock paths to 60 ps, and the tree
-# builder does not hold its nets to that: in release 1.5 the top's port net
-# and a few long first-level nets read 66 to 71 ps at SS. Every net of the
-# tree whose worst load reads over the target here (below the limit, for the
-# routed wires) gets a stronger driver: a small buffer or inverter takes the
-# next size of its family, a large one gets a repeater halfway to the loads
-# that read over, since its net is long rather than loaded, and a clock gate
-# gets a buffer beside it for all its loads. The port
-# net is only reported, because no row stands near the top's clock pin. The
-# rounds repeat, since a larger cell loads the net before it.
+# builder does not hold its nets to that, mostly on long first-level nets.
+# Every net of the tree whose worst load reads over the target here (below
+# the limit, for the routed wires) gets a stronger driver: a small buffer or
+# inverter takes the next size of its family, a large one gets a repeater
+# halfway to the loads that read over, since its net is long rather than
+# loaded, and a clock gate gets a buffer beside it for all its loads. A clock
+# port's net is only reported. At the top a buffer in the row at the pin
+# takes it before this step (flow/rfu_top/cts_clock_pin.tcl). The rounds
+# repeat, since a larger cell loads the net before it.
 
 set target [expr {double($::env(CLOCK_SLEW_TARGET_PS))}]
 set block [ord::get_db_block]
@@ -150,8 +150,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
 
-    # The port's wire runs to the nearest row, so a buffer cannot stand at
-    # the pin: its net is left to the routing layers and judged at the end.
+    # A port has no cell to size or to stand beside: its net is left to
+    # the routing layers and judged at the end.
     if {$inst eq ""} {
       puts [format "clock slew repair: %s %.1f ps at its loads, left to routing" $name $worst]
       lappend skipped $name
