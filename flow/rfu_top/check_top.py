@@ -19,6 +19,7 @@ LOW_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ["M7", "M8", "M9"]
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+TAP_CELL = "TAPCELL_ASAP7_75t_R"
 
 
 def master_sizes(lef_paths):
@@ -81,10 +82,20 @@ def read_def(path):
             half = width / 2
             supply.append((layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)))
     signal_layers = set()
+    port_loads = {}
     for statement in parts.get("NETS", []):
         signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", statement))
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        for component, pin in connections:
+            if component == "PIN":
+                port_loads[pin] = [(c, p) for c, p in connections if c != "PIN"]
+    rows = {}
+    for match in re.finditer(r"^\s*ROW\s+(\S+)\s+\S+\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\S+)",
+                             text, re.M):
+        x, y = float(match.group(2)) / units, float(match.group(3)) / units
+        rows[match.group(1)] = (x, y, x + int(match.group(4)) * float(match.group(5)) / units)
     return {"die": die, "components": components, "pins": pins, "blockages": blockages, "supply": supply,
-            "signal_layers": signal_layers, "sections": set(parts)}
+            "signal_layers": signal_layers, "sections": set(parts), "port_loads": port_loads, "rows": rows}
 
 
 def read_settings(path):
@@ -220,12 +231,32 @@ def main():
     low = [layer for layer, box in layout["supply"] if layer in LOW_LAYERS and overlaps(box, keepout)]
     rows.add("supply wires below M6 in the keep-out", str(len(low)), "0", not low)
 
+    # Clock pin row: two taps and the one buffer on the clk pin, nothing else
+    pin_row_cells = set()
+    pin_buffer = settings.get("CLOCK_PIN_BUFFER")
+    if pin_buffer:
+        pin_row = layout["rows"].get("CLOCK_PIN_ROW")
+        rows.add("clock pin row", "present" if pin_row else "missing", "present", pin_row is not None)
+        if pin_row:
+            row_height = sizes[TAP_CELL][1]
+            row_box = (pin_row[0], pin_row[1], pin_row[2], pin_row[1] + row_height)
+            pin_row_cells = {n for n, c in components.items() if c["at"] and c["master"] in sizes
+                             and overlaps(box_of(c, sizes), row_box)}
+            masters = sorted(components[n]["master"] for n in pin_row_cells)
+            expected = sorted([TAP_CELL, TAP_CELL, pin_buffer])
+            rows.add("cells in the clock pin row", ", ".join(masters) or "none", "2 taps and the buffer",
+                     masters == expected and all(inside(box_of(components[n], sizes), row_box) for n in pin_row_cells))
+            loads = layout["port_loads"].get("clk", [])
+            buffers = [n for n in pin_row_cells if components[n]["master"] == pin_buffer]
+            rows.add("loads of the clk pin", ", ".join(f"{c}/{p}" for c, p in loads) or "none",
+                     "the row's buffer", len(buffers) == 1 and loads == [(buffers[0], "A")])
+
     # Top logic in the corridor and the port buffer strip
     strip = (core_lx, core_ly, frontend[0], core_uy)
     partition_masters = {components[n]["master"] for n in names}
     outside = [n for n, c in components.items() if c["master"] not in partition_masters and c["at"]
                and c["master"] in sizes and not inside(box_of(c, sizes), corridor)
-               and not inside(box_of(c, sizes), strip)]
+               and not inside(box_of(c, sizes), strip) and n not in pin_row_cells]
     unplaced = [n for n, c in components.items() if c["at"] is None]
     rows.add("cells outside the corridor and strip", str(len(outside)) + (f" ({outside[0]})" if outside else ""),
              "0", not outside)
