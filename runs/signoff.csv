@@ -291,18 +291,18 @@ rfu_top_1100mhz_hold_recovery,bench_descriptors_per_cycle,1
 rfu_top_1100mhz_hold_recovery,bench_latency_cycles,16
 rfu_top_1100mhz_hold_recovery,bench_latency_spread_cycles,0
 rfu_top_1100mhz_hold_recovery,bench_lookups_per_cycle,4
-rfu_top_1100mhz_hold_recovery,cell_area_um2,1262.48
+rfu_top_1100mhz_hold_recovery,cell_area_um2,1264.12
 rfu_top_1100mhz_hold_recovery,core_area_um2,59772
 rfu_top_1100mhz_hold_recovery,die_area_um2,60855
 rfu_top_1100mhz_hold_recovery,excepted_endpoints,0
 rfu_top_1100mhz_hold_recovery,exceptions,1
-rfu_top_1100mhz_hold_recovery,hold_slack_ns,0.009147
+rfu_top_1100mhz_hold_recovery,hold_slack_ns,0.010165
 rfu_top_1100mhz_hold_recovery,period_ns,0.909
-rfu_top_1100mhz_hold_recovery,power_mw,165.992
-rfu_top_1100mhz_hold_recovery,setup_slack_ns,0.079186
+rfu_top_1100mhz_hold_recovery,power_mw,166.004
+rfu_top_1100mhz_hold_recovery,setup_slack_ns,0.065243
 rfu_top_1100mhz_hold_recovery,synth_cells,5412
 rfu_top_1100mhz_hold_recovery,timed_endpoints,13521
-rfu_top_1100mhz_hold_recovery,wire_length_um,102151
+rfu_top_1100mhz_hold_recovery,wire_length_um,102130
 rfu_top_1100mhz_sram_gating,bench_descriptors_per_cycle,1
 rfu_top_1100mhz_sram_gating,bench_latency_cycles,16
 rfu_top_1100mhz_sram_gating,bench_latency_spread_cycles,0
@@ -355,18 +355,18 @@ rfu_top_hold_recovery,bench_descriptors_per_cycle,1
 rfu_top_hold_recovery,bench_latency_cycles,16
 rfu_top_hold_recovery,bench_latency_spread_cycles,0
 rfu_top_hold_recovery,bench_lookups_per_cycle,4
-rfu_top_hold_recovery,cell_area_um2,1284.7
+rfu_top_hold_recovery,cell_area_um2,1285.65
 rfu_top_hold_recovery,core_area_um2,59772
 rfu_top_hold_recovery,die_area_um2,60855
 rfu_top_hold_recovery,excepted_endpoints,0
 rfu_top_hold_recovery,exceptions,1
-rfu_top_hold_recovery,hold_slack_ns,0.012843
+rfu_top_hold_recovery,hold_slack_ns,0.013251
 rfu_top_hold_recovery,period_ns,1
-rfu_top_hold_recovery,power_mw,151.002
-rfu_top_hold_recovery,setup_slack_ns,0.095432
+rfu_top_hold_recovery,power_mw,151.018
+rfu_top_hold_recovery,setup_slack_ns,0.045044
 rfu_top_hold_recovery,synth_cells,5410
 rfu_top_hold_recovery,timed_endpoints,13521
-rfu_top_hold_recovery,wire_length_um,101984
+rfu_top_hold_recovery,wire_length_um,102088
 rfu_top_spare_cells,bench_descriptors_per_cycle,1
 rfu_top_spare_cells,bench_latency_cycles,16
 rfu_top_spare_cells,bench_latency_spread_cycles,0
