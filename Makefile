@@ -260,8 +260,8 @@ sram-gating-images: part-sram_gating-layouts
 	convert $(GATING_PART_HOME)/images/bank_die.png -resize 640x640 -colors 64 doc/layout_bank_sram_gating.png
 	convert $(GATING_PART_HOME)/images/bank_pins.png -resize 640x640 -colors 64 doc/layout_bank_sram_gating_pins.png
 
-# Picture of release 1.6: the routed top of the 1.0 GHz part with its
-# partitions
+# Pictures of release 1.6: the routed top of the 1.0 GHz part with its
+# partitions, and the lower end of its south channel with the clock pin row
 RECOVERY_PART_HOME := build/part_hold_recovery
 RECOVERY_TOP_DEF := $(RECOVERY_PART_HOME)/rfu_top/pnr/results/asap7/rfu_top/spare_cells/final.def
 .PHONY: hold-recovery-image
@@ -271,6 +271,9 @@ hold-recovery-image: part-hold_recovery-layouts
 	  PARTITION_LEFS="$(foreach level,rfu_frontend rfu_bank,$(abspath $(RECOVERY_PART_HOME))/eco/spare_cells/$(level)/views/$(level).lef)" \
 	  $(OPENROAD_VIEWER) -exit -no_splash -gui flow/rfu_top/layout_image.tcl > $(RECOVERY_PART_HOME)/images/top.log 2>&1
 	convert $(RECOVERY_PART_HOME)/images/top.png -resize 480x480 doc/layout_top_hold_recovery.png
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(RECOVERY_TOP_DEF) IMAGE=doc/layout_top_clock_pin.png \
+	  PARTITION_LEFS="$(foreach level,rfu_frontend rfu_bank,$(abspath $(RECOVERY_PART_HOME))/eco/spare_cells/$(level)/views/$(level).lef)" \
+	  $(OPENROAD_VIEWER) -exit -no_splash -gui flow/scripts/clock_pin_image.tcl > $(RECOVERY_PART_HOME)/images/clock_pin.log 2>&1
 
 # Placed cells of each level and of the whole unit, from the sign-off runs'
 # DEFs of the release
