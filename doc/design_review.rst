@@ -747,7 +747,8 @@ against 3%); the hold-buffer goals against the counts by class.
        stay the one miss of the clock transition, pending with their figures.
        A buffer at the pin needs a row, taps and a supply in the channel,
        whose M5 tracks carry the other 30 pins' wires. The partitions'
-       limits name no port driver; the plan says so.
+       limits name no port driver; the plan says so. Release 1.6.1 puts that
+       buffer in a row of its own (CP-1 to CP-5).
      - The own clock-transition check of the top at SS; ``signoff/pending``
    * - H-3
      - Flat timing passed at hold 0 ps, so a 1.6 layout at +4 ps would pass
@@ -804,3 +805,75 @@ Not shown and left open by the review: whether the reordered chains' first
 and last flops stand far from the scan pins (the partitions' scan ports keep
 +47 ps or more of setup at SS in the 1.1 GHz part), and whether the
 placement's parasitics match the routed ones on the top's long nets.
+
+Release 1.6.1: clock pin buffer
+-------------------------------
+
+The plan's clock pin (plan, Release 1.6: Clock pin) was reviewed twice, by
+working cases through the requirements, the plan, the flow's scripts and the
+layouts of both parts with sign-off's extraction: first the layout that put
+the row into the floorplan, then the one that adds it after the tree. Cases
+worked and found sound: the row, its taps, the buffer and the M5 pair
+against the banks' edges and the channel's 31 pins (the VSS strap stands
+0.084 um from the nearest pin, where the wide-metal rule asks 0.072 um), the
+supply of the row's three cells and their drop (about 1.1 mV), the grid
+outside the south channel shape for shape as the floorplan built it, no cell
+moved or overlapping the row after the step, the clock transition at every
+pin of the tree at SS, TT and FF in both modes, flat hold at FF (+12.0 and
++10.3 ps), and pins, outline, channels, keep-out and routing layers as in
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CP-1
+     - With the row in the floorplan, placement and tree move. The top's
+       port registers clock about 16 ps earlier against the banks', and
+       flat timing's port register window reads +51.9 ps at SS against
+       50 ps in the 1.0 GHz part (+49.9 ps against 45.5 ps at 1.1 GHz).
+     - serious
+     - The row, taps, buffer and supply are added after the tree, so
+       floorplan, placement and tree stay those of release 1.6.
+     - Flat timing of both parts (+43.0 ps in the 1.0 GHz part); the placed
+       DEFs equal the rebuild of release 1.6 byte for byte
+   * - CP-2
+     - The top's floorplan check counts the row's taps as cells outside the
+       corridor and strip, so ``floorplan-targets`` fails on the final DEF.
+     - serious
+     - The check accepts exactly the row's two taps and buffer, and needs the
+       buffer as the ``clk`` pin's one load.
+     - ``floorplan-targets`` of both parts; three bad copies of the DEF fail
+   * - CP-3
+     - The 1.1 GHz part's port register window still fails (+46.1 ps against
+       45.5 ps), since the buffer leaves the tree's balance as it was, and
+       the plan did not say so.
+     - medium
+     - The plan says that the pending row of 1.6 stands for 1.6.1, with its
+       new figure.
+     - ``signoff/pending``; flat timing of the 1.1 GHz part
+   * - CP-4
+     - The integration notes and ``signoff/pending`` still describe the
+       75 um port wire, the 85 and 87 ps miss and a request for at most
+       40 ps at the pin.
+     - medium
+     - The notes give the pin's load and ask for at most 60 ps, and the
+       clock transition row leaves the pending list.
+     - Integration notes, Clock; own clock-transition check of both parts
+   * - CP-5
+     - The plan's table had the pair end at the corridor's edge and left out
+       the channel's new M7 VSS strap, which takes about 11 M7 tracks there.
+     - minor
+     - The table gives the pair's last vias (y = 68.4 and 71.1 um) and the
+       new strap.
+     - Run record clock-pin-1 (grid compared shape for shape)
+
+Not shown and left open by the review: the cause of the lower setup margin
+at the tops (flat +45.1 and +24.6 ps at SS against +79.4 and +51.3 ps in
+release 1.6, above the plan's +20 ps), and DRC outside sign-off's sampled
+windows.

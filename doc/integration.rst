@@ -229,18 +229,18 @@ Clock
 -----
 
 ``clk`` is the only clock, and the block has no asynchronous domain. It
-enters on M5 at the south edge and was closed with a BUFx2 driver.
+enters on M5 at the south edge, in the channel between the south banks, and
+its one load is the block's clock pin buffer, a BUFx12f in a row at the pin
+(plan, Release 1.6: Clock pin). The pin presents 2.3 fF at SS, the buffer's
+2.2 fF of input and 0.1 fF of wire, and the buffer drives the 75 um of wire
+to the tree's root.
 
 The chip must bring the clock to the ``clk`` pin with a transition of at most
-40 ps at SS. The pin stands in the channel between the south banks, and 75 um
-of wire lead from it to the block's root buffer, which add about 13 ps: with
-40 ps at the pin the root buffer's input reads 53 ps at SS, and with 45 ps it
-reads 58 ps, against the 60 ps that every pin of the tree keeps. A BUFx2 at
-the pin, which the sign-off constraints take for every port, gives about
-85 ps at the pin and 87 ps at the root buffer's input in the 1.0 GHz part
-(94 and 97 ps in the 1.1 GHz part), so the block's own check of release 1.6
-lists those two pins as its one miss. The timing views leave the clock
-port's driver out.
+60 ps at SS, the limit that every pin of the block's tree keeps. The block
+was closed with a BUFx2 driver, which gives 22.8 ps at the pin and 29.0 ps at
+the root buffer's input at SS. With 60 ps at the pin the root buffer's input
+reads 30.1 ps (32.3 and 33.4 ps in the 1.1 GHz part; sign-off's extraction of
+run clock-pin-1). The timing views leave the clock port's driver out.
 
 The block's tree balances the top's registers against the partitions' clock pins
 plus the insertion delay that their views give. There is no delayed branch
@@ -248,24 +248,24 @@ at the top.
 
 The chip's tree should treat the ``clk`` pin as a sink with the insertion
 delay below, since the port budgets count from the mean arrival at our
-registers and not from the pin. Sign-off of run top-4 reads a mean arrival
-at the port registers of 427.0 ps at SS, 295.1 ps at TT and 220.7 ps at FF
-after the ``clk`` pin. The arrivals below come from the top's flow on run
-top-4's final layout, with one corner loaded at a time:
+registers and not from the pin. Sign-off of run clock-pin-1 reads a mean
+arrival at the top's port registers of 400.6 ps at SS, 283.3 ps at TT and
+217.1 ps at FF after the ``clk`` pin in the 1.0 GHz part, with the
+partitions timed by their views. Flat timing of the same run, with every
+level's own netlist and parasitics, reads these arrivals at the port
+registers of all levels:
 
-======  ====================  ===============  ==========================
-Corner  Partitions' ``clk``   Top registers    Partition registers,
-                                               after their own ``clk``
-======  ====================  ===============  ==========================
-SS      204 to 207 ps         446 to 465 ps    117 to 281 ps
-FF      109 to 112 ps         224 to 239 ps    68 to 156 ps
-======  ====================  ===============  ==========================
+======  ===========  ===============  ===============  ===============
+Corner  Mean         Top              Front end        Banks
+======  ===========  ===============  ===============  ===============
+SS      462.1 ps     426.3 to 459.3   488.4 to 502.5   470.6 to 505.1
+FF      252.6 ps     228.1 to 246.3   265.6 to 276.0   258.6 to 279.9
+======  ===========  ===============  ===============  ===============
 
-The earliest partition arrivals are SRAM clock pins and come from the
-partitions' views, so the last column is an estimate. The same sign-off read
-21.5 ps of clock skew, at most 5.2 ps of skew among the registers on port
-paths against a limit of 50 ps, and 32.7 ps of slew at the clock pins at the
-typical corner against a limit of 60 ps.
+In the 1.1 GHz part the mean is 507.1 ps at SS and 279.8 ps at FF. The same
+sign-off read 33.5 ps of clock skew, at most 4.8 ps of skew among the top's
+registers on port paths against a limit of 50 ps, and 30.1 ps of slew at the
+clock pins at the typical corner against a limit of 60 ps.
 
 Reset
 -----
@@ -379,24 +379,23 @@ project's own memory models in ``rtl/models``.
 Timing and sign-off
 -------------------
 
-Release 1.6 (run release-1.6) gives SIGNOFF PASS at every level of both
-parts with the release bars. The worst slacks were:
+Release 1.6.1 (runs release-1.6 and clock-pin-1) gives SIGNOFF PASS at every
+level of both parts with the release bars. The worst slacks were:
 
 ===========  ======================  ======================
 Level        1.0 GHz, setup / hold   1.1 GHz, setup / hold
 ===========  ======================  ======================
-top          +95.4 / +12.8 ps        +79.2 / +9.2 ps
+top          +45.0 / +13.3 ps        +65.2 / +10.2 ps
 bank         +80.2 / +13.4 ps        +29.8 / +10.3 ps
 front end    +80.0 / +14.5 ps        +41.5 / +14.7 ps
 ===========  ======================  ======================
 
 Setup is at SS and hold at FF. Flat timing of the three levels together, on
-sign-off's netlists and parasitics, reads setup +79.4 ps (+51.3 ps) at SS
-and hold +33.1 ps (+24.4 ps) at SS and +12.0 ps (+10.1 ps) at FF, the
-1.1 GHz part in brackets. The flat check fails on the clock transition at the
-``clk`` port (see Clock), and in the 1.1 GHz part on the port registers of
-banks 0 and 2, which clock up to +46.2 ps from the mean of the port
-registers at SS against 45.5 ps. The figures of earlier releases are in the
+sign-off's netlists and parasitics, reads setup +45.1 ps (+24.6 ps) at SS
+and hold +35.9 ps (+27.0 ps) at SS and +12.0 ps (+10.3 ps) at FF, the
+1.1 GHz part in brackets. The flat check fails in the 1.1 GHz part on the
+port registers of banks 0 and 2, which clock up to +46.1 ps from the mean of
+the port registers at SS against 45.5 ps. The figures of earlier releases are in the
 release notes.
 
 Estimated or not checked

@@ -1836,19 +1836,17 @@ takes the next size of its kind, and a large buffer (BUFx12f and up) or a
 gate, whose net is long rather than loaded, gets a BUFx12f repeater halfway
 to the loads that read over. The project's own check then reads the slew at
 every pin of the tree (port, buffer and gate inputs and outputs, SRAM gates,
-register and SRAM clock pins) at both corners and in both modes, at each
-level with its own constraints and in flat timing, and fails where one is
-over 60 ps. On release 1.5 it fails at the pins above.
+register and SRAM clock pins) at SS, TT and FF and in both modes, at each
+level with its own constraints, and at SS and FF in flat timing, and fails
+where one is over 60 ps. On release 1.5 it fails at the pins above.
 
-The top's clock port is the exception that the layout cannot mend. The
-limits give every port of the top, clocks too, a BUFx2 as its driver, the
-pin stands in the 3 um channel between the south banks, and the nearest row
-is the corridor's, 75 um to the north, where the root buffer already sits.
-The BUFx2 reaches 60 ps at SS at about 7.7 fF, and the port's wire alone is
-7.3 fF. No buffer can stand at the pin without a row, taps and a supply in a
-channel whose M5 tracks carry the other 30 clock, reset and scan pins, so the
-port net is left to routing and judged at the end. The integration notes ask
-the chip for a clock at the pin no slower than that BUFx2 gives.
+At the top the clock port needs a cell of its own. The limits give every
+port of the top, clocks too, a BUFx2 as its driver, and the BUFx2 reaches
+60 ps at SS at about 7.7 fF. The pin stands in the 3 um channel between the
+south banks, 75 um south of the corridor, where the tree's root sits, and
+that wire alone carries 7 to 10 fF. A buffer at the pin therefore takes the
+pin's one load (Clock pin, below), and the port sees only the buffer's input
+and a few microns of wire.
 
 Goals
 ~~~~~
@@ -1938,6 +1936,60 @@ hold-recovery-2 to hold-recovery-4).
   repeaters.
 - A clock gate whose net reads over gets its buffer beside the gate, since a
   repeater halfway left the weak gate driving a long wire.
+
+Clock pin
+~~~~~~~~~
+
+The BUFx2 that the limits put on the ``clk`` port cannot drive the 75 um
+from the pin to the tree's root within 60 ps at SS, and the release layouts
+of 1.6 read 85 to 94 ps at the port. The tops of both parts are therefore
+laid out again with a buffer at the pin (release 1.6.1, run record
+clock-pin-1). The partitions, the outlines and the pins stay as they are.
+
+======================  ======================================================
+Part                    Where and what
+======================  ======================================================
+Row                     one row on the core's lowest row (y = 1.08 um), 22
+                        sites (1.188 um, x = 188.730 to 189.918 um) in the
+                        channel between the south banks, 0.066 um from the
+                        east bank, over the ``clk`` pin at x = 189.084 um
+Cells                   a tap at each end and a BUFx12f between them, which
+                        fill the row
+Supply                  the row's rails, one M5 pair (0.12 um, 0.072 um apart)
+                        0.108 um west of the east bank from the row up to its
+                        last via below the corridor (y = 68.4 and 71.1 um),
+                        the M6 straps of the grid's pitch across the channel
+                        (13 a rail), and an M7 VSS strap in the channel
+                        (x = 188.224 to 188.768 um) beside the grid's VDD
+                        strap there
+Buffer                  on the port's net, where it takes the tree's root as
+                        its one load
+======================  ======================================================
+
+All of it is added after the tree is built, in the step after clock tree
+synthesis (``flow/rfu_top/cts_clock_pin.tcl``), so that floorplan,
+placement and tree are those of the layouts without it: the tree builder
+would replace a buffer that it found on the clock, and the top's tree is
+balanced closely enough across the partitions that a new placement moved the
+port registers' window out of its limit (run record clock-pin-1). The step
+removes the grid, builds it again with the pair and the row's rails, and
+keeps the pair out of the corridor with an M5 obstruction while it does so.
+Everywhere else the grid comes out shape for shape as before, because its
+shapes depend on the rows and the partitions, not on the placed cells.
+
+The pins of the channel keep 0.5 um from the banks (``pins.tcl``), so the
+M5 pair stands clear of every pin, and the other 30 pins' wires pass over
+the row on M5 and M7. The BUFx12f has 2.2 fF of input, so the port drives
+2.3 fF with its wire, and the buffer drives 10.6 fF (11.5 fF in the 1.1 GHz
+part) of channel wire and the root's input. The buffer adds the same delay to every clock
+arrival, and the port budgets count from the mean arrival at the registers
+(``at_mean_arrival``), so they do not change. The new M7 strap takes about
+11 of the channel's M7 tracks, and the channel still routes without a
+violation.
+
+The buffer leaves the tree's balance as it was, so the 1.1 GHz part keeps
+the one miss of the port registers' window that release 1.6 had (banks 0 and
+2 up to +46.1 ps from the mean at SS against 45.5 ps, ``signoff/pending``).
 
 Targets of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,9 +4,10 @@ Release notes
 Sharda-RFU was first released at 1.0 GHz as release 1.0. The RTL of that
 release is frozen in ``rtl/``, and the RTL changes of later releases are
 patches in ``eco/``, applied to a copy of the released sources. Each release
-below was rebuilt from a clean checkout of its commit with ``make signoff``
-and gave SIGNOFF PASS at every level; release 1.6's own checks keep one
-miss (below). The configurations of every release stay in ``signoff/``, and
+below up to 1.6 was rebuilt from a clean checkout of its commit with ``make
+signoff`` and gave SIGNOFF PASS at every level. Release 1.6.1 gave SIGNOFF
+PASS at every level with the release bars in run clock-pin-1, whose tops were
+laid out in a work tree, and its own checks keep one miss (below). The configurations of every release stay in ``signoff/``, and
 ``make signoff SIGNOFF_RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``,
 ``1.0``) runs one release with its own checks.
 ``rfu_frontend_spare_cells`` serves releases 1.2 and 1.3. The newest release
@@ -14,6 +15,61 @@ comes first.
 
 Each IR figure names its rail (VDD or VSS) or is marked as the worse of the
 two, which is the one figure that sign-off reports for a level.
+
+Release 1.6.1: clock pin buffer
+-------------------------------
+
+Release 1.6.1 (run clock-pin-1) lays out the tops of both parts of release
+1.6 again with a BUFx12f at the ``clk`` pin, in a row of its own at the lower
+end of the south channel, with a tap at each end and an M5 supply pair up
+the channel (plan, Release 1.6: Clock pin). The limits drive every port with
+a BUFx2, and in release 1.6 that driver on the 75 um wire to the tree's root
+left the port and the root buffer's input at 85.0 and 87.2 ps at SS in the
+1.0 GHz part and at 94.1 and 96.8 ps in the 1.1 GHz part, and the 1.1 GHz
+root input at 64.2 ps at TT, against 60 ps. The row, the buffer and their
+supply are added after the tree, so floorplan, placement and tree are those
+of release 1.6. Nothing else changed: RTL, constraints, partitions, pins and
+outlines are those of 1.6, and the release keeps the configurations, make
+targets and hand-off folders of 1.6. The project's own clock-transition
+check now reads the typical corner too, and the top's floorplan check holds
+the new row.
+
+Figures are from run clock-pin-1 (sign-off's extraction), with release 1.6's
+in brackets. Setup is at SS and hold at FF.
+
+==============================  ======================  ==============================  ==============================
+Target                          Limit                   1.0 GHz part                    1.1 GHz part
+==============================  ======================  ==============================  ==============================
+Clock transition, the top's     at most 60 ps           port 22.8 ps (85.0), root       port 22.9 ps (94.1), root
+``clk`` port and root buffer                            input 29.0 ps (87.2) at SS      input 32.3 ps (96.8) at SS
+Clock transition, every pin of  at most 60 ps           at most 44.4 ps at SS, 36.1 ps  at most 43.8 ps at SS, 35.1 ps
+the top's tree                                          at TT (57.9)                    at TT (64.2)
+Setup slack, top                0 or more; plan +20     +45.0 ps (+95.4)                +65.2 ps (+79.2)
+Hold slack, top                 0 or more; plan +8      +13.3 ps (+12.8)                +10.2 ps (+9.2)
+Flat timing                     0 or more; hold +8      setup +45.1 (+79.4), hold       setup +24.6 (+51.3), hold
+                                                        +12.0 ps (+12.0)                +10.3 ps (+10.1)
+Port registers across levels    within 5% of the        within 43.0 ps of their mean    banks 0 and 2 up to +46.1 ps
+                                period                  (44.1)                          (46.2): missed
+Hold buffers, top               plan goal 360 and 270   450 (439), goal missed          281 (266), goal missed
+Placed cells, top               1.5's less the buffers  7,969 (7,962)                   7,744 (7,720)
+                                saved, plus 1%
+Power, top with every           at most 1.5's plus 1%   151.02 mW (151.00)              166.00 mW (165.99)
+partition
+Static IR drop, top             at most 2.0%            0.96% VDD, 0.49% VSS            1.06% VDD, 0.54% VSS
+Whole sign-off                  SIGNOFF PASS            PASS at every level, own        PASS at every level, own
+                                                        checks pass                     checks pass but the port
+                                                                                        register window
+==============================  ======================  ==============================  ==============================
+
+The repair after the tree works on the same tree, but with the buffer in
+place it takes another course, so the top keeps less setup slack (the drop
+counter's paths in the 1.0 GHz part, a scan input into the front end flat in
+the 1.1 GHz part) and takes 11 and 15 more hold buffers. The 1.1 GHz top
+misses its hold-buffer goal of 270 for that reason. The partitions are
+unchanged, their layouts came out equal byte for byte to 1.6's, and they
+were signed off again with the release bars. ``doc/layout_top_clock_pin.png``
+shows the lower end of the south channel with the row (``make
+hold-recovery-image``).
 
 Release 1.6: hold and clock tree
 --------------------------------
@@ -35,8 +91,7 @@ scan inputs, whose chain neighbours now share a clock net. The descriptor
 keeps about as many as before: the top's own timing of the front end's pins
 takes back in the port buffer strip what the front end no longer builds. The
 top's ``clk`` port and its root buffer's input stay over 60 ps at SS with the
-BUFx2 that the limits put on every port (``signoff/pending``), and the
-integration notes ask the chip for at most 40 ps at the pin.
+BUFx2 that the limits put on every port, which release 1.6.1 mends.
 
 Release 1.5: SRAM clock gating
 ------------------------------

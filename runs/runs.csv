@@ -96,3 +96,7 @@ release-1.6,rfu_top,signoff,0.0954,0,0.0128,,0,7962,"clean checkout of e7499e7: 
 release-1.6,rfu_bank,signoff,0.0298,0,0.0103,,0,18651,"clean checkout of e7499e7: rfu_bank_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 34.51 mW; 270 hold buffers"
 release-1.6,rfu_frontend,signoff,0.0415,0,0.0147,,0,9009,"a21b82f in the same checkout: rfu_frontend_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 22.43 mW; 1,268 hold buffers"
 release-1.6,rfu_top,signoff,0.0792,0,0.0092,,0,7720,"a21b82f in the same checkout: rfu_top_1100mhz_hold_recovery SIGNOFF PASS with the release bars; 165.99 mW; 266 hold buffers; own checks fail on the clk port (94.1 ps) and port register window (+46.2 ps)"
+clock-pin-1,rfu_top,route,0.0759,0,0.0115,,0,,"first layout, 1.0 GHz top: clock pin row in the floorplan, buffer after the tree; every clock pin under 60 ps (port 22.8 ps at SS) but flat port register window +51.9 ps (limit 50) and floorplan check failed on the row's taps; not kept"
+clock-pin-1,rfu_top,route,0.0665,0,0.0072,,0,,"first layout, 1.1 GHz top: as above; flat port register window +49.9 ps (limit 45.5), top hold +7.2 ps at FF; not kept"
+clock-pin-1,rfu_top,signoff,0.0450,0,0.0133,,0,1285.65,"b3e69e4, 1.0 GHz top: row, taps, BUFx12f and supply added after the tree; rfu_top_hold_recovery SIGNOFF PASS (--record, then --release); clk port 22.8 ps and root input 29.0 ps at SS; 450 hold buffers; own checks pass"
+clock-pin-1,rfu_top,signoff,0.0652,0,0.0102,,0,1264.12,"b3e69e4, 1.1 GHz top: as above; rfu_top_1100mhz_hold_recovery SIGNOFF PASS (--record, then --release); clk port 22.9 ps and root input 32.3 ps at SS; 281 hold buffers; own checks fail on the port register window (+46.1 ps)"
