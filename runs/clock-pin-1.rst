@@ -63,8 +63,13 @@ a folder of their own: SIGNOFF PASS, 31 passed, at both. Laid out again from
 commit b3e69e4, both tops' DEF, GDS and netlist came out equal byte for
 byte. The four partitions were signed off again with ``--release`` (SIGNOFF
 PASS, 30 passed each), and the own checks of both parts ran on sign-off's
-netlists and extraction. Excerpts of every run are in ``runs/excerpts/``
-(``*.clock-pin-1*``). Sign-off's extraction, with flat timing on it:
+netlists and extraction. ``make hold-recovery-release-checks`` passed (both tops' LEFs
+equal to release 1.3's, the synthesized netlists equal to the 1.5 copy, the
+clock-transition check refusing a bad copy of each part's bank), and ``make
+handoff OWN_RELEASE=1.6`` wrote 44 files for each part, with latency 16 on
+all four banks in the workload log on the final netlists. Excerpts of every
+run are in ``runs/excerpts/`` (``*clock-pin-1*``). Sign-off's extraction,
+with flat timing on it:
 
 ======================================  =================  =================
 Figure                                  1.0 GHz, before    1.1 GHz, before
