@@ -4,10 +4,9 @@ Release notes
 Sharda-RFU was first released at 1.0 GHz as release 1.0. The RTL of that
 release is frozen in ``rtl/``, and the RTL changes of later releases are
 patches in ``eco/``, applied to a copy of the released sources. Each release
-below up to 1.6 was rebuilt from a clean checkout of its commit with ``make
-signoff`` and gave SIGNOFF PASS at every level. Release 1.6.1 gave SIGNOFF
-PASS at every level with the release bars in run clock-pin-1, whose tops were
-laid out in a work tree, and its own checks keep one miss (below). The configurations of every release stay in ``signoff/``, and
+below was rebuilt from a clean checkout of its commit with ``make signoff``
+and gave SIGNOFF PASS at every level; release 1.6.1's own checks keep one
+miss (below). The configurations of every release stay in ``signoff/``, and
 ``make signoff SIGNOFF_RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``,
 ``1.0``) runs one release with its own checks.
 ``rfu_frontend_spare_cells`` serves releases 1.2 and 1.3. The newest release
@@ -35,7 +34,10 @@ check now reads the typical corner too, and the top's floorplan check holds
 the new row.
 
 Figures are from run clock-pin-1 (sign-off's extraction), with release 1.6's
-in brackets. Setup is at SS and hold at FF.
+in brackets. Setup is at SS and hold at FF. ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit a488af1 rebuilt
+every level, with both tops' DEFs equal byte for byte to the run's, and gave
+SIGNOFF PASS at all six levels in 160 minutes.
 
 ==============================  ======================  ==============================  ==============================
 Target                          Limit                   1.0 GHz part                    1.1 GHz part

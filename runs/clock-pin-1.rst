@@ -108,6 +108,19 @@ top's ``scan_en`` tree (398 scan enables), and flat setup at SS falls to
 The 1.1 GHz top's 281 hold buffers miss the plan's goal of 270, which release
 1.6 met with 266. The 1.0 GHz top stays above its goal of 360, as before.
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` from a clean checkout
+of commit a488af1, with an empty ``build/``, took 160 minutes. It rebuilt
+releases 1.0 to 1.3 (their start checks passed) and both parts of 1.6.1, and
+both tops' DEFs came out equal byte for byte to those above. Every level gave
+SIGNOFF PASS with the release bars (29 or 30 passed, the lock not applicable
+in a clone). The release checks passed, as did the own checks of the 1.0 GHz
+part. The own checks of the 1.1 GHz part failed on flat timing's port
+register window alone (+46.1 ps against 45.5 ps), so the run ended with a
+failure (``runs/excerpts/make-signoff.clock-pin-1-clean.txt``).
+
 Not run
 -------
 
